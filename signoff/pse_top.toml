@@ -61,9 +61,25 @@ lib = { slow = "build/pse_slice/views/pse_slice_slow.lib", fast = "build/pse_sli
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains by the flow after placement"
+reason = "scan flops are swapped in and stitched into chains by the flow after placement, and each slice chain follows a top segment"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low response bit is always 0 (Actinolite-PSE interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are not decoded (Actinolite-PSE interface, Registers)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets enter through two-stage synchronizers that assert at once and release on the clock (Actinolite-PSE interface, Resets)"
 
 [power]
 workload = "$power_run"
