@@ -7,13 +7,7 @@ set expected_clocks(func) {clk axi_clk}
 set expected_clocks(shift) {scan_clk}
 set skew_max 100.0
 
-set failures 0
-proc result {ok name figure bound} {
-    puts [format "%s %-24s %s (%s)" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $bound]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 # Latency of a register's active edge, midway between early and late, in ps
 proc latency {pin edge} {

@@ -4,13 +4,7 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS
 set label $mode/$corner
 set path_count 5
 
-set failures 0
-proc result {ok name figure bound} {
-    puts [format "%s %-24s %s (%s)" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $bound]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 proc describe {path} {
     format "%.1f ps, %s to %s" [get_property $path slack] \

@@ -5,21 +5,15 @@ import subprocess
 import sys
 from pathlib import Path
 
+import check_result
+from check_result import result
+
 RATIO_MAX_PCT = 15.0
 COPIES = {"pse_slice": 4, "pse_top": 1}
 RUNS = {
     "workload": {"power_run": "test=workload", "power_from": "workload_start_ns", "power_to": "workload_end_ns"},
     "idle": {"power_run": "test=idle", "power_from": "idle_start_ns", "power_to": "idle_end_ns"},
 }
-
-failures = 0
-
-
-def result(ok, name, figure, bound):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'} {name:<24} {figure} ({bound})", flush=True)
-    if not ok:
-        failures += 1
 
 
 def measure(level, run, folder, threads, reuse):
@@ -88,7 +82,7 @@ def main():
         result(ratio <= RATIO_MAX_PCT, "engine/idle_ratio",
                f"{ratio:.1f}%, idle {engine['idle']:.4g} mW over workload {engine['workload']:.4g} mW",
                f"at most {RATIO_MAX_PCT}%")
-    return 1 if failures else 0
+    return 1 if check_result.failures else 0
 
 
 if __name__ == "__main__":

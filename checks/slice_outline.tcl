@@ -9,13 +9,7 @@ set utilization_band(placed) {44.0 52.0}
 set aspect_band {1.2 1.4}          ;# height over width
 set row_group 2.16                 ;# 8 rows of 0.27 um
 
-set failures 0
-proc result {ok name figure bound} {
-    puts [format "%s %-24s %s (%s)" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $bound]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 if {[catch {
     if {![info exists utilization_band($stage)]} {

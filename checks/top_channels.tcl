@@ -1,13 +1,7 @@
 set database [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/pse_top/final.odb"}]
 set channel_max 12.0
 
-set failures 0
-proc result {ok name figure bound} {
-    puts [format "%s %-24s %s (%s)" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $bound]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 proc um {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}

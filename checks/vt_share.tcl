@@ -4,13 +4,7 @@ set databases [list \
 set share_max 35.0
 set slice_copies 4
 
-set failures 0
-proc result {ok name figure bound} {
-    puts [format "%s %-24s %s (%s)" [expr {$ok ? "PASS" : "FAIL"}] $name $figure $bound]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+source [file join [file dirname [info script]] result.tcl]
 
 # Counted: every instance of a kit standard cell (name ending in
 # _ASAP7_75t_L, _R or _SL), flops, clock gates, tie cells and clock buffers

@@ -4,16 +4,25 @@ NUM_CORES = 6
 include flow/flow.mk
 
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
-BACKEND_ENV = FLOW_DONT_USE='$(ASAP7_DONT_USE)'
 
 # CLOCK TREE, ROUTING AND FINISH
 # A level may have its own script for a stage under flow/LEVEL, and files
 # that its stages share. The top's stages read the routed slice.
 # $(1) level, $(2) stage, $(3) generic script
 stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(3).tcl)
-LEVEL_FILES_pse_top = flow/pse_top/session.tcl flow/pse_top/repair.tcl \
+LEVEL_FILES_pse_top = flow/pse_top/session.tcl flow/pse_top/balance.tcl flow/pse_top/repair.tcl \
+    flow/pse_top/rebalance.tcl \
     $(SLICE)/views/pse_slice.lef $(SLICE)/views/pse_slice_slow.lib $(SLICE)/views/pse_slice_fast.lib
 FINISH_FILES_pse_top = $(SLICE)/final.gds
+
+# The top's routed database goes through timing ECO rounds before fill.
+FINISH_FROM_pse_slice = route
+FINISH_FROM_pse_top = eco
+$(TOP)/eco.sum: FORCE flow/pse_top/eco.tcl flow/pse_top/eco_round.tcl $(FLOW_TCL) $(SIGNOFF_SDC) \
+    $(TOP)/route.odb $(TOP_SDC) $(LEVEL_FILES_pse_top)
+	$(input_sums)
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	$(call run_stage,pse_top,flow/pse_top/eco.tcl,eco,$(BACKEND_ENV))
 
 # $(1) level, $(2) target prefix, $(3) SDC files
 define backend_stages
@@ -35,10 +44,10 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.sum
 	$$(call run_stage,$(1),flow/route.tcl,route,FLOW_STEP=detail)
 
 $(FLOW_BUILD)/$(1)/final.sum: FORCE $(call stage_script,$(1),finish,finish) $(FLOW_TCL) \
-    $(FLOW_BUILD)/$(1)/route.odb $(LEVEL_FILES_$(1)) $(FINISH_FILES_$(1))
+    $(FLOW_BUILD)/$(1)/$(FINISH_FROM_$(1)).odb $(LEVEL_FILES_$(1)) $(FINISH_FILES_$(1))
 	$$(input_sums)
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.sum
-	$$(call run_stage,$(1),$(call stage_script,$(1),finish,finish),finish)
+	$$(call run_stage,$(1),$(call stage_script,$(1),finish,finish),finish,FLOW_FINISH_FROM=$(FINISH_FROM_$(1)))
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb ;
 
 .PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final

@@ -11,6 +11,25 @@ set routing_top(pse_slice) M5
 set routing_top(pse_top) M7
 
 # LIBRARIES
+# The top's floorplan and placement read the placed slice's abstract
+# (FLOW_EARLY_VIEWS set), so that they can start before the slice is routed.
+# Its tree and later stages read the routed slice's views. The abstract has
+# ideal clocks, so a tree balanced against it must be built on the routed
+# views.
+proc slice_view_dir {} {
+    set kind [expr {[info exists ::env(FLOW_EARLY_VIEWS)] ? "abstract" : "views"}]
+    set dir [file join $::env(FLOW_BUILD) pse_slice $kind]
+    if {![file exists [file join $dir pse_slice.lef]]} {
+        flow_error "no slice views in $dir"
+    }
+    return $dir
+}
+
+proc slice_liberty {corner} {
+    set view [dict get {SS slow FF fast TT typical} $corner]
+    file join [slice_view_dir] pse_slice_$view.lib
+}
+
 proc read_physical {} {
     global platform_dir vt_tags macro_masters level
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -21,30 +40,74 @@ proc read_physical {} {
         read_lef $platform_dir/lef/$macro.lef
     }
     if {$level eq "pse_top"} {
-        read_lef [file join $::env(FLOW_BUILD) pse_slice abstract pse_slice.lef]
+        read_lef [file join [slice_view_dir] pse_slice.lef]
+        puts "slice views from [slice_view_dir]"
     }
 }
 
-# corner is SS or FF
-proc read_timing {corner} {
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+# because the condition of its falling-only arc disables the default arc.
+# The shift mode holds SE high, so for it the SEQ files are read from
+# copies without that condition.
+proc seq_liberty {file open_gates} {
+    global build_dir
+    if {!$open_gates} {
+        return $file
+    }
+    set in [open $file]
+    set text [read $in]
+    close $in
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        flow_error "$file: no clock gate arc to mend"
+    }
+    set copies [file join $build_dir liberty]
+    file mkdir $copies
+    set copy [file join $copies [file tail $file]]
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    return $copy
+}
+
+# The kit's cells, the level's macros and, at the top, the slice, at one
+# corner (SS, FF or TT), into one scene of a multi-corner session or into
+# a session of one corner
+proc read_kit_liberty {corner {scene ""} {open_gates 0}} {
     global platform_dir vt_tags macro_masters level
     set lib $platform_dir/lib/NLDM
-    source $platform_dir/liberty_suppressions.tcl
+    set scene_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach tag $vt_tags {
         set vt ${tag}VT
         foreach group {AO INVBUF OA SIMPLE} {
             set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-            read_liberty $lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+            read_liberty {*}$scene_option $lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
         }
-        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty {*}$scene_option [seq_liberty $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $open_gates]
     }
     foreach macro $macro_masters($level) {
-        read_liberty $lib/$macro.lib
+        read_liberty {*}$scene_option $lib/$macro.lib
     }
     if {$level eq "pse_top"} {
-        set views [file join $::env(FLOW_BUILD) pse_slice abstract]
-        set view [expr {$corner eq "SS" ? "slow" : "fast"}]
-        read_liberty [file join $views pse_slice_$view.lib]
+        read_liberty {*}$scene_option [slice_liberty $corner]
+    }
+}
+
+# One corner in the session
+proc read_timing {corner {open_gates 0}} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    read_kit_liberty $corner "" $open_gates
+}
+
+# Setup is repaired at SS and hold at SS and FF in one session. The stores
+# and tables have a typical view only, which serves both corners with the
+# SDC's derate.
+proc read_corners {corners} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_kit_liberty $corner $corner
     }
 }
 

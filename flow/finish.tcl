@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db [file join $build_dir route.odb]
+set finish_from [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "route"}]
+read_db [file join $build_dir $finish_from.odb]
 
 # The floorplan's soft keep-outs are removed, so that fill covers them and
 # KLayout does not stream them as shapes.
@@ -30,8 +31,9 @@ set def_file [file join $build_dir final.def]
 write_def $def_file
 
 # GDS
-# The cells stay instances of the kit's own layouts. The stores have no
-# layout in the kit and stay empty cells, which the merge must allow.
+# The cells stay instances of the kit's own layouts, and at the top the
+# slices are the routed slice's GDS. The stores and tables have no layout in
+# the kit and stay empty cells, which the merge must allow.
 set tech_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach tag $vt_tags {
     lappend tech_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -42,6 +44,14 @@ foreach macro $macro_masters($level) {
 set cell_gds {}
 foreach tag $vt_tags {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+if {$level eq "pse_top"} {
+    lappend tech_lefs [file join [slice_view_dir] pse_slice.lef]
+    set slice_gds [file join $::env(FLOW_BUILD) pse_slice final.gds]
+    if {![file exists $slice_gds]} {
+        flow_error "no slice GDS at $slice_gds"
+    }
+    lappend cell_gds $slice_gds
 }
 
 # KLayout reads relative LEF paths from the DEF's folder, and a wrong path

@@ -6,6 +6,7 @@ FLOW_BUILD ?= build
 # inside the platform's own config, so only the command line can replace it.
 # DFFHQx4 is barred because it has no scan twin.
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+BACKEND_ENV = FLOW_DONT_USE='$(ASAP7_DONT_USE)'
 
 SLICE = $(FLOW_BUILD)/pse_slice
 TOP = $(FLOW_BUILD)/pse_top
@@ -83,25 +84,26 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.sum
 $(SLICE)/place.sum: FORCE flow/place.tcl flow/scan.tcl $(FLOW_TCL) $(SLICE)/pdn.odb $(SLICE_SDC)
 	$(input_sums)
 $(SLICE)/global.odb: $(SLICE)/place.sum
-	$(call run_stage,pse_slice,flow/place.tcl,global,FLOW_STOP_AFTER_GLOBAL=1)
+	$(call run_stage,pse_slice,flow/place.tcl,global,$(BACKEND_ENV) FLOW_STOP_AFTER_GLOBAL=1)
 $(SLICE)/placed.odb: $(SLICE)/place.sum
-	$(call run_stage,pse_slice,flow/place.tcl,place)
+	$(call run_stage,pse_slice,flow/place.tcl,place,$(BACKEND_ENV))
 
 $(TOP)/floorplan.sum: FORCE flow/pse_top/floorplan.tcl $(FLOW_TCL) $(TOP)/synth.v $(TOP_SDC) \
     $(SLICE)/abstract/pse_slice.lef $(SLICE)/abstract/pse_slice_slow.lib $(SLICE)/abstract/pse_slice_fast.lib
 	$(input_sums)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
-	$(call run_stage,pse_top,flow/pse_top/floorplan.tcl,floorplan)
+	$(call run_stage,pse_top,flow/pse_top/floorplan.tcl,floorplan,FLOW_EARLY_VIEWS=1)
 
 $(TOP)/pdn.sum: FORCE flow/pse_top/pdn.tcl $(FLOW_TCL) $(TOP)/floorplan.odb
 	$(input_sums)
 $(TOP)/pdn.odb: $(TOP)/pdn.sum
 	$(call run_stage,pse_top,flow/pse_top/pdn.tcl,pdn)
 
-$(TOP)/place.sum: FORCE flow/place.tcl flow/scan.tcl flow/pse_top/top_chains.tcl $(FLOW_TCL) $(TOP)/pdn.odb $(TOP_SDC)
+$(TOP)/place.sum: FORCE flow/place.tcl flow/scan.tcl flow/pse_top/top_chains.tcl $(FLOW_TCL) $(TOP)/pdn.odb $(TOP_SDC) \
+    $(SLICE)/abstract/pse_slice.lef $(SLICE)/abstract/pse_slice_slow.lib $(SLICE)/abstract/pse_slice_fast.lib
 	$(input_sums)
 $(TOP)/placed.odb: $(TOP)/place.sum
-	$(call run_stage,pse_top,flow/place.tcl,place)
+	$(call run_stage,pse_top,flow/place.tcl,place,$(BACKEND_ENV) FLOW_EARLY_VIEWS=1)
 
 # SLICE VIEWS FOR THE TOP
 # One session for each corner, so each view has its own clock-to-output.

@@ -6,6 +6,13 @@ read_timing SS
 set_parasitics
 read_constraints func
 
+# Placement repairs with the cells that the later stages may use. The top
+# is built without SLVT, which keeps the engine's SLVT share down.
+set_dont_use $::env(FLOW_DONT_USE)
+if {$level eq "pse_top"} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}
+
 set block [ord::get_db_block]
 
 # SCAN FLOPS
@@ -41,6 +48,11 @@ if {$level eq "pse_slice"} {
 } else {
     source [file join [file dirname [info script]] pse_top top_chains.tcl]
 }
+# PORT BUFFERS
+# Every port that switches reaches logic through a buffer of its own, as
+# sign-off's electrical check asks. buffer_ports leaves out clocks, and
+# inputs under case analysis, which do not switch in that mode.
+buffer_ports -inputs -outputs
 global_connect
 check_constraints func
 check_macros

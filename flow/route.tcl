@@ -42,31 +42,6 @@ if {$::env(FLOW_STEP) eq "detail"} {
     exit 0
 }
 
-# Same corners as the tree stage, so hold repair sees FF.
-proc read_corners {corners} {
-    global platform_dir vt_tags macro_masters level
-    set lib $platform_dir/lib/NLDM
-    source $platform_dir/liberty_suppressions.tcl
-    define_corners {*}$corners
-    foreach corner $corners {
-        foreach tag $vt_tags {
-            set vt ${tag}VT
-            foreach group {AO INVBUF OA SIMPLE} {
-                set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-                read_liberty -corner $corner $lib/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-            }
-            read_liberty -corner $corner $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        }
-        foreach macro $macro_masters($level) {
-            read_liberty -corner $corner $lib/$macro.lib
-        }
-        if {$level eq "pse_top"} {
-            set view [expr {$corner eq "SS" ? "slow" : "fast"}]
-            read_liberty -corner $corner [file join $::env(FLOW_BUILD) pse_slice abstract pse_slice_$view.lib]
-        }
-    }
-}
-
 read_db [file join $build_dir cts.odb]
 read_corners {SS FF}
 set_parasitics

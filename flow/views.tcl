@@ -11,8 +11,16 @@ read_timing $corner
 set_parasitics
 
 # PARASITICS
+# The timer sees extracted parasitics only once they are read back, and
+# without them the views had ideal wires (an internal clock latency of
+# 132 ps at SS where flat timing read about 240).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set views [file join $build_dir views]
+file mkdir $views
+set spef [file join $views ${level}_$view.spef]
+write_spef $spef
+read_spef $spef
 
 # CONSTRAINTS
 # No port drivers, because write_timing_model would count the driver of
@@ -22,14 +30,11 @@ set ::clock_tree_built 1
 read_constraints func
 
 # VIEWS
-set views [file join $build_dir views]
-file mkdir $views
 write_timing_model -library_name ${level}_$view -cell_name $level \
     [file join $views ${level}_$view.lib]
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
-    write_spef [file join $views $level.spef]
     set physical_only {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {

@@ -8,6 +8,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import check_result
+from check_result import result
+
 ROOT = Path(__file__).resolve().parents[2]
 LIBERTY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
@@ -19,16 +23,6 @@ SCAN_PERIOD_NS = 5.0
 
 class CheckError(Exception):
     pass
-
-
-failures = 0
-
-
-def result(ok, name, figure, bound):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'} {name:<24} {figure} ({bound})", flush=True)
-    if not ok:
-        failures += 1
 
 
 # LIBERTY
@@ -646,7 +640,7 @@ def main():
     except Exception as error:
         text = str(error) if isinstance(error, CheckError) else f"{type(error).__name__}: {error}"
         result(False, f"{level}/run", text, "the check could not run")
-    return 1 if failures else 0
+    return 1 if check_result.failures else 0
 
 
 if __name__ == "__main__":

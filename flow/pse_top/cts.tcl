@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 read_db [file join $build_dir placed.odb]
 read_corners {SS FF}
@@ -10,59 +11,13 @@ read_constraints func
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
-set tree_vt [lindex $vt_tags 0]
 set tree_buffer BUFx12_ASAP7_75t_$tree_vt
 set spine_buffer BUFx16f_ASAP7_75t_$tree_vt
 set trunk_buffer BUFx24_ASAP7_75t_$tree_vt
-set delay_buffer BUFx2_ASAP7_75t_$tree_vt
 
 # The platform's clock wire estimate (51 ohm/um) is well above what the
 # tree gets on M4 and M5, and would oversize the tree.
 set_wire_rc -clock -layer M5
-
-# NETLIST EDITS
-proc add_buffer {name master x y input} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    list [dbu_to_um $x] [dbu_to_um $y]
-}
-
-proc sta_pin {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Register and macro clock pins below a net, through the tree's buffers
-proc tree_sinks {net} {
-    set sinks {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match {BUF*} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
 
 # TABLE CLOCKS
 # The tree builder would give the tables a tree of their own, clocked well
@@ -183,12 +138,6 @@ proc spine {name start_x start_y end_x end_y region input} {
     }
     return $net
 }
-
-# PORT BUFFERS
-# Every port that switches meets a buffer first. clk meets the trunk's first
-# buffer, and test_mode, which is constant in both modes, is left out by
-# the tool and buffered below.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$tree_vt
 
 # TEST ENABLE
 # test_mode runs from its pin on the north edge to the root gates and the
@@ -389,213 +338,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# Each branch is brought to its target by a chain of small buffers ahead of
-# its first buffer. The registers on clk and the slices' registers, which
-# count with the internal latency of the slice's view, are balanced to the
-# latest of them, at SS and FF together. The divider stands 11% earlier,
-# so that the AXI registers behind it stay within their bound. The test
-# input of the AXI clock mux is brought to where the AXI registers then
-# meet the others in the shift mode, and axi_clk_out to the mean of the AXI
-# registers, which is where the AXI port budgets count from.
-set divider_lead 0.11
-set delay_units {SS 18.0 FF 10.0}
-set derates {SS 1.05 FF 0.95}
-set slice_internal [dict create SS [slice_clock_latency SS] FF [slice_clock_latency FF]]
-puts [format "slice internal clock latency %.1f ps at SS, %.1f ps at FF" \
-    [dict get $slice_internal SS] [dict get $slice_internal FF]]
-
-# In a session with both corners, a divided clock gets its source latency
-# from the slow corner on the late side and from the fast corner on the
-# early side. Its latency is therefore read from the late side at SS and
-# the early side at FF, each without the SDC's derate.
-proc pin_latency {iterm clock corner} {
-    global derates
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta_pin $iterm] vertices] 0]
-    if {$clock eq "clk"} {
-        set arrivals [::clock_arrival::at_vertex $vertex rise]
-        if {![dict exists $arrivals clk $corner]} {
-            flow_error "clk does not reach [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        return [expr {[dict get $arrivals clk $corner] * 1e12}]
-    }
-    set side [expr {$corner eq "SS" ? "max" : "min"}]
-    set arrivals [::clock_arrival::edges $vertex rise $side]
-    set key [list $clock $corner rise]
-    if {![dict exists $arrivals $key]} {
-        flow_error "$clock does not reach [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    expr {[dict get $arrivals $key] / [dict get $derates $corner] * 1e12}
-}
-
-proc mean_latency {iterms clock corner} {
-    set total 0.0
-    foreach iterm $iterms {
-        set total [expr {$total + [pin_latency $iterm $clock $corner]}]
-    }
-    expr {$total / [llength $iterms]}
-}
-
-proc branch_latency {name corner} {
-    global branches slice_internal
-    lassign [dict get $branches $name] input root clock
-    set latency [mean_latency [tree_sinks $root] $clock $corner]
-    if {[string match slice* $name]} {
-        set latency [expr {$latency + [dict get $slice_internal $corner]}]
-    }
-    return $latency
-}
-
-# A chain that overshot loses its last buffers again.
-proc unpad_pin {iterm count} {
-    for {set index 0} {$index < $count} {incr index} {
-        set driver [[$iterm getNet] getFirstOutput]
-        set inst [$driver getInst]
-        if {![string match clkbuf_delay_* [$inst getName]]} break
-        set output [$iterm getNet]
-        set input [[$inst findITerm A] getNet]
-        $iterm disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        $iterm connect $input
-    }
-}
-
-proc pad_pin {iterm count name} {
-    global delay_buffer
-    lassign [iterm_xy $iterm] x y
-    set padded [expr {[dict exists $::pad_counts $name] ? [dict get $::pad_counts $name] : 0}]
-    for {set index 0} {$index < $count} {incr index} {
-        set net [$iterm getNet]
-        $iterm disconnect
-        set number [expr {$padded + $index}]
-        $iterm connect [add_buffer clkbuf_delay_${name}_$number $delay_buffer \
-            [expr {$x - 0.5 * ($number % 4)}] [expr {$y + 0.27 * ($number / 4)}] $net]
-    }
-    dict incr ::pad_counts $name $count
-}
-set ::pad_counts [dict create]
-
-set axi_registers {}
-set main_branches {}
-dict for {name entry} $branches {
-    if {$name eq "axi"} {
-        lappend axi_registers {*}[tree_sinks [lindex $entry 1]]
-    } elseif {$name ni {divider mux_test axi}} {
-        lappend main_branches $name
-    }
-}
+set parasitics placement
 set axi_out_output [[[$block findBTerm axi_clk_out] getNet] getFirstOutput]
 set mux_func [$clock_mux findITerm A1]
-
-set targets [dict create]
-foreach corner {SS FF} {
-    set latest [tcl::mathfunc::max {*}[lmap name $main_branches {branch_latency $name $corner}]]
-    foreach name $main_branches {
-        dict set targets $name $corner $latest
-    }
-    dict set targets divider $corner [expr {(1 - $divider_lead) * $latest}]
-}
-
-# pad {name input pin} {current latencies}: one pass for each call. The
-# first pass stays short of the target, later ones use the delay that one
-# buffer gave on average.
-proc pad_pass {pads latencies pass} {
-    global targets delay_units
-    set added [dict create]
-    foreach {name input} $pads {
-        set steps {}
-        foreach corner {SS FF} {
-            set short [expr {[dict get $targets $name $corner] - [dict get $latencies $name $corner]}]
-            lappend steps [expr {$short / [dict get $delay_units $corner]}]
-        }
-        set steps [expr {([lindex $steps 0] + [lindex $steps 1]) / 2}]
-        set count [expr {$pass == 1 ? int(0.8 * $steps) : int(round($steps))}]
-        if {$pass == 1 && $count < 0} {
-            set count 0
-        }
-        puts [format "pass %d %-18s SS %.1f of %.1f ps, FF %.1f of %.1f ps, %d buffers" $pass $name \
-            [dict get $latencies $name SS] [dict get $targets $name SS] \
-            [dict get $latencies $name FF] [dict get $targets $name FF] $count]
-        if {$count > 0} {
-            pad_pin $input $count $name
-            dict set added $name $count
-        } elseif {$count < 0} {
-            unpad_pin $input [expr {-$count}]
-            dict set added $name $count
-        }
-    }
-    return $added
-}
-
-proc learn_units {added before after} {
-    global delay_units
-    foreach corner {SS FF} {
-        set gain 0.0
-        set count 0
-        dict for {name added_count} $added {
-            set gain [expr {$gain + [dict get $after $name $corner] - [dict get $before $name $corner]}]
-            incr count $added_count
-        }
-        if {$count == 0} continue
-        set unit [expr {$gain / $count}]
-        set default [dict get $delay_units $corner]
-        dict set delay_units $corner [expr {min(1.3 * $default, max(0.7 * $default, $unit))}]
-    }
-    puts [format "one buffer gives %.1f ps at SS, %.1f ps at FF" [dict get $delay_units SS] [dict get $delay_units FF]]
-}
-
-proc branch_latencies {names} {
-    set found [dict create]
-    foreach name $names {
-        foreach corner {SS FF} {
-            dict set found $name $corner [branch_latency $name $corner]
-        }
-    }
-    return $found
-}
-
-set padded [concat $main_branches divider]
-set before [branch_latencies $padded]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set added [pad_pass [concat {*}[lmap name $padded {list $name [lindex [dict get $branches $name] 0]}]] $before $pass]
-    if {![dict size $added]} break
-    detailed_placement
-    estimate_parasitics -placement
-    set after [branch_latencies $padded]
-    learn_units $added $before $after
-    set before $after
-}
-
-# The AXI registers follow the divider. The mux test input and axi_clk_out
-# are set once they have settled.
-proc forwarded_latencies {} {
-    global axi_registers axi_out_output mux_func mux_test branches
-    set found [dict create]
-    foreach corner {SS FF} {
-        set registers [mean_latency $axi_registers axi_clk $corner]
-        dict set found axi_out $corner [pin_latency $axi_out_output axi_clk $corner]
-        dict set found mux_test $corner [pin_latency $mux_test clk $corner]
-        dict set found axi_tree $corner [expr {$registers - [pin_latency $mux_func axi_clk $corner]}]
-        dict set found axi_registers $corner $registers
-    }
-    return $found
-}
-set before [forwarded_latencies]
-foreach corner {SS FF} {
-    dict set targets axi_out $corner [dict get $before axi_registers $corner]
-    dict set targets mux_test $corner [expr {[dict get $targets slice0 $corner] - [dict get $before axi_tree $corner]}]
-}
-set pads [list axi_out $axi_out_input mux_test [lindex [dict get $branches mux_test] 0]]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set added [pad_pass $pads $before $pass]
-    if {![dict size $added]} break
-    detailed_placement
-    estimate_parasitics -placement
-    set after [forwarded_latencies]
-    learn_units $added $before $after
-    set before $after
-}
+balance_clocks
 
 # TABLE CLOCKS
 # Each table clock pin gets a buffer beside it, driven by the net that feeds
@@ -630,49 +376,13 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
-# Latency of each branch at SS and FF, the slices with their internal
-# latency, the AXI registers, axi_clk_out at its buffer and the registers
-# behind the mux test input in the shift mode.
-set out [open [file join $reports cts_clock.txt] w]
-puts $out [format "%-18s %5s %8s %8s %8s %8s %8s %8s" branch sinks "SS mean" earliest latest \
-    "FF mean" earliest latest]
-set spans [dict create]
-dict for {name entry} $branches {
-    lassign $entry input root clock
-    set sinks [tree_sinks $root]
-    set line [format "%-18s %5d" $name [llength $sinks]]
-    foreach corner {SS FF} {
-        set values [lsort -real [lmap iterm $sinks {pin_latency $iterm $clock $corner}]]
-        if {[string match slice* $name]} {
-            set values [list [expr {[lindex $values 0] + [dict get $slice_internal $corner]}]]
-        }
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        append line [format " %8.1f %8.1f %8.1f" $mean [lindex $values 0] [lindex $values end]]
-        if {$name ne "mux_test"} {
-            dict lappend spans $clock,$corner [lindex $values 0] [lindex $values end]
-        }
-    }
-    puts $out $line
-}
-dict for {key values} $spans {
-    lassign [split $key ,] clock corner
-    puts $out [format "%s at %s: %.1f to %.1f ps, spread %.1f ps" $clock $corner \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
-}
-set final [forwarded_latencies]
-foreach corner {SS FF} {
-    puts $out [format "%s: axi_clk_out at its buffer %.1f ps, AXI registers %.1f ps, shift mode %.1f ps" $corner \
-        [dict get $final axi_out $corner] [dict get $final axi_registers $corner] \
-        [expr {[dict get $final mux_test $corner] + [dict get $final axi_tree $corner]}]]
-}
-close $out
-puts [exec cat [file join $reports cts_clock.txt]]
-
+write_clock_report [file join $reports cts_clock.txt]
 write_stage cts_tree
 
 # TIMING REPAIR
-# Each corner is repaired in a session of its own, so the divided and
-# forwarded clocks are timed as sign-off times them.
-run_repair cts_tree cts_slow SS placement
-run_repair cts_slow cts FF placement
+# Each corner and mode is repaired in a session of its own, so the divided
+# and forwarded clocks are timed as sign-off times them. The shift mode is
+# repaired for hold at FF.
+run_repair cts_tree cts_slow SS placement func
+run_repair cts_slow cts_fast FF placement func
+run_repair cts_fast cts FF placement shift

@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
-# GLOBAL ROUTING AND REPAIR
-# Each corner is routed and repaired in a session of its own, as in the
-# tree stage. The slow session repairs the design, setup and hold, the fast
-# one hold, and a last slow session repairs what the hold buffers cost.
-run_repair cts grt_slow SS global
-run_repair grt_slow grt_fast FF global
-run_repair grt_fast grt SS global
+# GLOBAL ROUTING, BALANCE AND REPAIR
+# Each step is an openroad session of its own, and each corner and mode is
+# repaired alone, as in the tree stage. The last slow session repairs what
+# the hold buffers cost.
+run_session rebalance.tcl grt_balance {}
+run_repair grt_balanced grt_slow SS global func
+run_repair grt_slow grt_fast FF global func
+run_repair grt_fast grt_shift FF global shift
+run_repair grt_shift grt SS global func

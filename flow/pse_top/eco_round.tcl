@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] session.tcl]
+
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+set stage $::env(FLOW_REPAIR_TO)
+read_db [file join $build_dir $::env(FLOW_REPAIR_FROM).odb]
+read_timing $corner [expr {$mode eq "shift"}]
+set_parasitics
+set_top_dont_use
+
+# PARASITICS
+set reports [file join $build_dir reports]
+file mkdir $reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join $build_dir ${stage}.spef]
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS
+# As sign-off reads them, with scan_en held by the mode's case analysis
+set ::clock_tree_built 1
+read_constraints $mode 0
+
+puts "$mode at $corner before the round"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+set setup_round [expr {$corner eq "SS" && $mode eq "func"}]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {$setup_round && ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]) > 0}]
+if {$hold_slack >= 0 && (!$setup_round || $setup_slack >= 0) && !$electrical} {
+    puts "nothing to repair"
+    write_stage $stage
+    exit 0
+}
+
+# CONNECTIVITY BEFORE
+# Pins and places of every signal net, so that the nets that the repair
+# touched lose their wires and are routed again.
+proc net_pins {} {
+    set found [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+                [[$inst getMaster] getName]]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+set before [net_pins]
+
+# REPAIR
+set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
+global_route -start_incremental
+if {$electrical} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup_round && $setup_slack < 0} {
+    repair_timing -setup -setup_margin 5 -verbose
+}
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 3 -verbose
+}
+detailed_placement
+check_placement -verbose
+
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTING
+set drc_report [file join $reports ${stage}_drc.rpt]
+detailed_route \
+    -output_drc $drc_report \
+    -or_seed 1 \
+    -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set in [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+}
+puts "router violations: $violations"
+if {$violations} {
+    write_stage ${stage}_failed
+    flow_error "$violations router violations after the ECO round, see $drc_report"
+}
+
+# TIMING AFTER
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts "$mode at $corner after the round"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > [file join $reports ${stage}_hold.txt]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file join $reports ${stage}_setup.txt]
+write_stage $stage
