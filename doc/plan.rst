@@ -293,6 +293,29 @@ The arrival store stands at the north end of the east edge, with its pins on its
 
 After placement the slice stands at 47.8% (the floorplan check accepts 45% to 58% at that stage). The clock tree, the hold buffers and timing repair add the rest.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as it stands in the commit that adds this section. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in ``runs/``.
+
+The routed slice of run slice back end 3 measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells
+     - 5,678.6
+   * - taps
+     - 63.2
+   * - stores
+     - 1,710.9
+   * - total
+     - 7,452.7
+
+That is 52.6% of the present 104.112 x 136.08 um core. At exactly 54% the core would need 13,801 um2. On the same grid (widths in steps of 0.432 um, heights in steps of 2.16 um) and near 1:1.3, that is a core of 103.248 x 133.92 um (239 steps by 62 steps, 1:1.297, 53.9%) in a die of 104.976 x 136.08 um. This is the outline that we propose for the limits. The present outline stays until the limits name one, because a new outline moves every slice pin and reruns both levels.
+
 Boundary budgets
 ----------------
 

@@ -290,6 +290,15 @@ FP32_PAIRS = [
     (0x3FFFFFFF, 0x3FFFFFFF),  # carry out of the significand
 ]
 
+# Pairs (A, P) whose difference lies three quarters of a step below a power of two. Without the sticky bit it
+# would look like a tie and round up to the power of two.
+FP32_STICKY_PAIRS = [
+    (0x3F800000, 0xB3400000),  # 1 - 1.5 * 2^-25
+    (0xBF800000, 0x33400000),  # -1 + 1.5 * 2^-25
+    (0x4B000000, 0xBEC00000),  # 2^23 - 0.375
+    (0x0D800000, 0x81400000),  # 2^-100 - 1.5 * 2^-125
+]
+
 INT32_CORNERS = [0x00000000, 0x00000001, 0xFFFFFFFF, 0x7FFFFFFF, 0x80000000, 0x80000001, 0x7FFFFFFE, 0x55555555, 0xAAAAAAAA]
 
 
@@ -377,6 +386,18 @@ def suite_scans(rng, command, count=64):
         writer.add(Scan(operation, size, contributions), sequence % 32, rng.randrange(64), locals_by_slice, rng,
                    contrib_noise=rng.random() < 0.3)
         sequence += rng.randint(1, 3)
+
+    # One rank in each slice whose stage-0 combine meets a sticky pair in every element
+    for slice_index in range(4):
+        rank = 4 + slice_index
+        blocks = [list(block) for block in random_contributions(rng, FP32_ADD, 8, [rank])]
+        for element in range(4):
+            partner, local = FP32_STICKY_PAIRS[(element + slice_index) % 4]
+            blocks[rank - 1][element] = partner
+            blocks[rank][element] = local
+        locals_by_slice = {slice_index: (rank, rng.getrandbits(32), rng.getrandbits(40))}
+        writer.add(Scan(FP32_ADD, 8, blocks), sequence % 32, rng.randrange(64), locals_by_slice, rng)
+        sequence += 1
     return writer
 
 
@@ -526,7 +547,7 @@ def self_test(count):
         return 0
     rng = random.Random(1)
     values = list(FP32_CORNERS) + [value for pair in FP32_PAIRS for value in pair]
-    pairs = [(a, b) for a in values for b in values] + list(FP32_PAIRS)
+    pairs = [(a, b) for a in values for b in values] + list(FP32_PAIRS) + list(FP32_STICKY_PAIRS)
     pairs += [(random_fp32(rng), random_fp32(rng)) for _ in range(count)]
     pairs += [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(count)]
     left = numpy.array([a for a, _ in pairs], dtype=numpy.uint32).view(numpy.float32)

@@ -1275,11 +1275,33 @@ module pse_tb;
       fail($sformatf("combine rate %0.2f Gb/s is below 435", gbps));
   endtask
 
+  task automatic push_partials(input int first, input int count);
+    for (int stage = 0; stage < 8; stage++)
+      for (int scan = first; scan < first + count; scan++)
+        for (int slice = 0; slice < 4; slice++)
+          if (scan_mask[scan][slice] && send_record[scan][slice][stage] >= 0) begin
+            push_record(send_record[scan][slice][stage]);
+            scan_progress[scan] = cycle;
+          end
+  endtask
+
+  task automatic push_contribs(input int first, input int count);
+    for (int scan = first; scan < first + count; scan++)
+      for (int slice = 0; slice < 4; slice++)
+        if (scan_mask[scan][slice]) begin
+          push_record(local_record[scan][slice]);
+          scan_progress[scan] = cycle;
+        end
+  endtask
+
   task automatic test_idle();
     int first;
     int count;
     int moved;
     real start_ns;
+    logic [31:0] baseline [4];
+    int copies [4];
+    logic [31:0] first_copy [4];
     load_cases("workload", first, count);
     power_on();
     open_all(first, count);
@@ -1326,6 +1348,60 @@ module pse_tb;
       wait_scan(scan, 5000);
     finish_all(first + 1, count - 1);
     check_quiet();
+    check_no_drops();
+
+    // Every slot becomes ready to wake as soon as its CONTRIB is written back, so the service
+    // operations take the head for long stretches and the later CONTRIBs wait in full ingress FIFOs.
+    note("Partials of every stage held ahead of the CONTRIBs");
+    open_all(first, count);
+    read_combines(baseline);
+    push_partials(first, count);
+    wait_ingress_drained(4000);
+    wait_cycles(40);
+    push_contribs(first, count);
+    for (int scan = first; scan < first + count; scan++)
+      wait_scan(scan, 5000);
+    finish_all(first, count);
+    check_quiet();
+    check_combines(baseline, first, count);
+    check_no_drops();
+
+    // With fab_out withheld the job queues fill, so the slot picked for the next wake-up or pending
+    // send waits at the pick. A copy of any partial that was already taken must still be dropped.
+    note("Copies of held partials while wake-ups and sends wait for a job entry");
+    open_all(first, count);
+    read_combines(baseline);
+    withhold_all(1'b1);
+    push_partials(first, count);
+    wait_ingress_drained(4000);
+    push_contribs(first, count);
+    wait_ingress_drained(4000);
+    wait_cycles(100);
+    clear_errors();
+    copies = '{default: 0};
+    for (int stage = 0; stage < 8; stage++)
+      for (int scan = first; scan < first + count; scan++)
+        for (int slice = 0; slice < 4; slice++)
+          if (scan_mask[scan][slice] && send_record[scan][slice][stage] >= 0) begin
+            logic [31:0] header;
+            header = records[send_record[scan][slice][stage]][31:0];
+            if (copies[slice] == 0)
+              first_copy[slice] = header;
+            copies[slice]++;
+            push_steered(with_header(random_elements(), header));
+          end
+    settle();
+    for (int slice = 0; slice < 4; slice++)
+      check_drops(slice, copies[slice], first_copy[slice], 5);
+    clear_errors();
+    withhold_all(1'b0);
+    for (int scan = first; scan < first + count; scan++) begin
+      scan_progress[scan] = cycle;
+      wait_scan(scan, 5000);
+    end
+    finish_all(first, count);
+    check_quiet();
+    check_combines(baseline, first, count);
     check_no_drops();
   endtask
 
