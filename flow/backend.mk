@@ -15,14 +15,20 @@ LEVEL_FILES_pse_top = flow/pse_top/session.tcl flow/pse_top/balance.tcl flow/pse
     $(SLICE)/views/pse_slice.lef $(SLICE)/views/pse_slice_slow.lib $(SLICE)/views/pse_slice_fast.lib
 FINISH_FILES_pse_top = $(SLICE)/final.gds
 
-# The top's routed database goes through timing ECO rounds before fill.
+# Both levels are filled from the routed database. The top's timing ECO
+# (make top-eco) repairs on extracted parasitics, but its detailed route on
+# the routed database does not converge yet, so the finish stage does not
+# read it.
 FINISH_FROM_pse_slice = route
-FINISH_FROM_pse_top = eco
-$(TOP)/eco.sum: FORCE flow/pse_top/eco.tcl flow/pse_top/eco_round.tcl $(FLOW_TCL) $(SIGNOFF_SDC) \
+FINISH_FROM_pse_top = route
+$(TOP)/eco.sum: FORCE flow/pse_top/eco.tcl flow/pse_top/eco_round.tcl flow/pse_top/eco_route.tcl $(FLOW_TCL) $(SIGNOFF_SDC) \
     $(TOP)/route.odb $(TOP_SDC) $(LEVEL_FILES_pse_top)
 	$(input_sums)
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(call run_stage,pse_top,flow/pse_top/eco.tcl,eco,$(BACKEND_ENV))
+
+.PHONY: top-eco
+top-eco: $(TOP)/eco.odb
 
 # $(1) level, $(2) target prefix, $(3) SDC files
 define backend_stages

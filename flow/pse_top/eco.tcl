@@ -3,14 +3,17 @@ source [file join [file dirname [info script]] session.tcl]
 
 # TIMING ECO
 # Rounds on the routed database with extracted parasitics, one corner and
-# mode a session as sign-off times them. A round that finds nothing to
-# repair passes the database on unchanged.
+# mode a session as sign-off times them. Each round legalizes its new cells
+# and strips the wires of the nets that it touched, and one detailed route
+# follows the last. Nets stripped by an earlier round are timed without
+# wires in the later ones, which reads them a little fast.
 foreach {from to corner mode} {
     route eco_ff_func FF func
     eco_ff_func eco_ff_shift FF shift
     eco_ff_shift eco_ss_shift SS shift
-    eco_ss_shift eco SS func
+    eco_ss_shift eco_ss_func SS func
 } {
     run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
         FLOW_CORNER $corner FLOW_MODE $mode]
 }
+run_session eco_route.tcl eco_route [dict create FLOW_REPAIR_FROM eco_ss_func]

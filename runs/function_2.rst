@@ -1,0 +1,30 @@
+Function 2: better tests for the surviving mutants
+==================================================
+
+Five mutants had survived the bench: two in the top's run (function 1) and three in the slice's (slice sign-off 2). Each was applied by hand to a scratch copy of the RTL (in ``u_slice0`` only, lane 0 for the adder) and built with the sign-off command's Verilator flags. The three that can be seen at the ports then failed the new bench, and the unmutated RTL passes all twelve runs (1.26 s in all). The workload figure and the idle window are unchanged.
+
+In the sign-off command's own mutant runs (slice sign-off 3) only the sticky-mask mutant is now caught. The ingress push mutant (2) and the presence mutant (106) still survive there: with the command's mutant on, ``idle`` passes. The by-hand kills therefore did not carry over, and the cause is not yet found. Both stay listed as survivors; the slice's bars are met (28 of 30, 19 of 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - verdict
+     - what shows it
+   * - pse_ingress.v:92, push stuck at 1 in the FIFO write
+     - fails ``idle`` by hand; survives sign-off's run
+     - With the FIFO full and its head held by back-to-back wake-ups, the write pointer equals the read pointer and the mutant overwrites the oldest flit. New step: every partial held ahead of the CONTRIBs. ``ERROR idle: scan 9 (slot 9, N 256) stalled with 8 flits owed``
+   * - pse_fp32_add.v:101, bit 2 of the sticky-mask threshold
+     - killed by ``scans`` (both seeds)
+     - The threshold of sticky_mask[22] moves from 24 to 28, which matters only at an exponent difference of 25 when the result lies three quarters of a step below a power of two. New case: four such FP32 pairs in N = 8 scans. ``expected ...3f7fffff, received ...3f800000``
+   * - pse_match.v:346, wake stuck at 1 in the presence update
+     - fails ``idle`` by hand; survives sign-off's run
+     - The mutant clears the held-partial bit of the picked slot when nothing issues, so a copy of a taken partial is accepted. New step: with fab_out withheld, a copy of every partial must be dropped as a duplicate. ``ERROR idle: register 0040 reads 000000fe, expected 00000100``
+   * - pse_top.v:463, sts_combine dropped from setup_wake
+     - equivalent (argued)
+     - A COMBINE or WAKE issues only on a slot whose in-flight bit is clear, sets the bit, and only its own write-back clears it. The bit feeds sts_busy, which is registered like sts_combine, so sts_busy is high in every cycle in which sts_combine is, and it already opens the setup gate.
+   * - pse_match.v:291, !slot_open[s] stuck at 1 in setup_here
+     - equivalent at the top (argued)
+     - Slot setup raises cfg_valid only after its check found the slot closed in the top's open bits, and the slice's slot_open is set one edge after the top's bit and cleared two edges before it. So slot_open[s] implies the top's bit in every cycle, and a setup never meets an open slot. A slice driven on its own could see cfg_valid for an open slot.
+
+The two arguments rest on reasoning and simulation, not on a proof. A bind checker over all twelve runs saw 10,200 combine pulses and 1,825 setups without a break of either invariant. A k-induction attempt on the first (slice level, depth 16) did not close: the base case passed and induction failed from unreachable states. The FIFO-full step does not check at the ports that the FIFO fills; only the mutant run shows it.
