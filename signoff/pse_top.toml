@@ -61,9 +61,9 @@ lib = { slow = "build/pse_slice/views/pse_slice_slow.lib", fast = "build/pse_sli
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into chains by the flow after placement, and each slice chain follows a top segment"
+reason = "scan flops are swapped in and stitched into chains by the flow after placement"
 
 [[allow]]
 what = "constant_output"
