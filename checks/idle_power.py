@@ -47,8 +47,10 @@ def measure(level, run, folder, threads, reuse):
     missing = [name for name in ("power_mw", "macro_power_mw", "workload_ns") if name not in figures]
     if missing:
         raise ValueError(f"{report_path} lacks {', '.join(missing)}")
-    cells = figures["power_mw"] - figures["macro_power_mw"] - figures.get("pad_power_mw", 0.0)
-    return cells, figures
+    # Each figure is a record whose value is the number
+    values = {name: (figure["value"] if isinstance(figure, dict) else figure) for name, figure in figures.items()}
+    cells = values["power_mw"] - values["macro_power_mw"] - values.get("pad_power_mw", 0.0)
+    return cells, values
 
 
 def main():
