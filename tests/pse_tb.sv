@@ -1294,6 +1294,18 @@ module pse_tb;
         end
   endtask
 
+  task automatic push_contribs_from(input int first, input int count, input int offset);
+    for (int position = 0; position < count; position++) begin
+      int scan;
+      scan = first + (position + offset) % count;
+      for (int slice = 0; slice < 4; slice++)
+        if (scan_mask[scan][slice]) begin
+          push_record(local_record[scan][slice]);
+          scan_progress[scan] = cycle;
+        end
+    end
+  endtask
+
   task automatic test_idle();
     int first;
     int count;
@@ -1352,19 +1364,22 @@ module pse_tb;
 
     // Every slot becomes ready to wake as soon as its CONTRIB is written back, so the service
     // operations take the head for long stretches and the later CONTRIBs wait in full ingress FIFOs.
-    note("Partials of every stage held ahead of the CONTRIBs");
-    open_all(first, count);
-    read_combines(baseline);
-    push_partials(first, count);
-    wait_ingress_drained(4000);
-    wait_cycles(40);
-    push_contribs(first, count);
-    for (int scan = first; scan < first + count; scan++)
-      wait_scan(scan, 5000);
-    finish_all(first, count);
-    check_quiet();
-    check_combines(baseline, first, count);
-    check_no_drops();
+    // Each round starts the CONTRIBs one slot later, so the FIFOs fill at every write position.
+    for (int round = 0; round < 5; round++) begin
+      note($sformatf("Partials of every stage held ahead of the CONTRIBs, round %0d", round));
+      open_all(first, count);
+      read_combines(baseline);
+      push_partials(first, count);
+      wait_ingress_drained(4000);
+      wait_cycles(40);
+      push_contribs_from(first, count, round);
+      for (int scan = first; scan < first + count; scan++)
+        wait_scan(scan, 5000);
+      finish_all(first, count);
+      check_quiet();
+      check_combines(baseline, first, count);
+      check_no_drops();
+    end
 
     // With fab_out withheld the job queues fill, so the slot picked for the next wake-up or pending
     // send waits at the pick. A copy of any partial that was already taken must still be dropped.
