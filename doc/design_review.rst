@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Egress credits lost while a slice's root gate is shut: a credit returns to a stopped clock, and after as many idle periods as the link depth the slice can never send.
      - serious
      - The top raises the slice's enable one cycle before it passes a credit, and the slice keeps the count.
-     - bench ``credits`` (idle gaps with credits outstanding, credits return to the link depth), on RTL and netlists
+     - bench ``credits`` (idle gaps with credits outstanding, credits return to the link depth), on RTL and netlists (gate simulation in slice sign-off 3 and top sign-off 3)
    * - 4
      - A partial reaches a slot before it opens, or a slot is reused too early, and is dropped, so its scan hangs.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Nothing carried axi_clk or its phase out: a master dividing clk itself is one clk period off half the time.
      - serious
      - axi_clk_out, a forwarded clock on the north edge that clocks the AXI master, with the AXI ports timed against it.
-     - sign-off timing of the AXI ports against axi_clk_out at both corners; the bench's AXI master runs on axi_clk_out
+     - sign-off timing of the AXI ports against axi_clk_out at both corners (top sign-off 3: the AXI ports pass, port skew passes); the bench's AXI master runs on axi_clk_out
    * - 7
      - Head-of-line blocking in dispatch: with uniform destinations a 4x4 crossbar with one FIFO per port saturates near 285 Gb/s.
      - serious
@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work, by working co
      - Moving the egress registers to spare leaves in the south strip for the ECO breaks the port-register window with the tree frozen, and nearly uses up the instance limit.
      - serious
      - The egress registers stay on their leaves in the east strip. Only the port buffers move, with repeaters on the longer nets, and the south strip is kept at low density.
-     - ECO sign-off run with a frozen clock tree, and the count of added and moved instances
+     - ECO sign-off run with a frozen clock tree, and the count of added and moved instances (not run yet)
    * - 9
      - The slice outline left no room for scan, hold buffers and repair (about 62% after growth at 88 x 115 um) and 115 um is not a multiple of 2.16 um.
      - minor
      - The outline is sized from the first synthesis with that growth, with its height a multiple of 2.16 um.
-     - floorplan check in CI; placed utilization of each placement run
+     - floorplan check in CI; placed utilization of each placement run; routed utilization 52.6% (slice sign-off 3)
    * - 10
      - A match in the cycle of its slot's write-back reads the stale partial, because the 1R1W store returns the old word.
      - minor

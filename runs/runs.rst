@@ -88,11 +88,51 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - slice_signoff_2.rst
    * - top back end 1
      - pse_top
-     - GDS (flow figures; sign-off not finished)
-     - +5.7 (global route)
+     - GDS, then a whole sign-off run (top_route_2.rst)
+     - +5.7 (global route); -32.3 at sign-off
      - 0
-     - +7.7 (global route)
+     - +7.7 (global route); -19.3 at sign-off
      - 0
      - 0 router violations
      - 64,942 (74%)
      - top_route_1.rst
+   * - top back end 2
+     - pse_top
+     - global route (stopped in detailed route)
+     - +40.1 (global route)
+     - 0
+     - +24.8 at SS (global route)
+     - 0
+     -
+     - 65,033 (74%)
+     - top_route_2.rst
+   * - slice back end 3, slice sign-off 3
+     - pse_slice
+     - GDS and a whole sign-off run, recorded: SIGNOFF PASS
+     - +177.3
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 5,679 (52.6%)
+     - slice_route_3.rst
+   * - function 2
+     - both
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_2.rst
+   * - top back end 3, top sign-off 3
+     - pse_top
+     - GDS and a whole sign-off run, recorded: OPEN
+     - -8.7
+     - -8.7
+     - -13.7
+     - 0
+     - 0
+     - 5,574 cells + 59,238 blocks (74.2%)
+     - top_route_3.rst

@@ -53,6 +53,15 @@ Sign-off, ``signoff run signoff/pse_top.toml --record -j 6`` from a clean checko
                       hold/func/SS   -7.2 ps (scan_in[7] to u_slot_setup/done_bits[113]/SI)
                       hold/func/TT   -1.2 ps, 2 endpoints
    OPEN  equiv, rtl   macros: the slices' scan_in pins (8 of 949 macro inputs), tool row
+   PASS  drc          0 judged markers; the deck ran on 182 of the die's 910 windows, and 77,673 markers
+                      in 16 rules that stock blocks break too are not judged
+   PASS  ir           VDD 1.14%, VSS 1.28% (at most 1.5%; estimate, typical-only SRAM models)
+   PASS  clocks       port skew 39.0 ps of 58.8 on clk at SS, clock slew 24.1 ps of 60 at TT
+   PASS  levels       build/signoff/pse_slice/report.json says PASS
+   PASS  mutants      29 of 30, 19 of 20; coverage 99.75% of lines, 98.6% of branches
+   SIGNOFF OPEN pse_top (not signed off): 25 passed; open: equiv, rtl, slack, electrical
+
+Utilization 74.2% of the top's core (5,574 um2 of standard cells, 59,238 um2 of slices and tables), 36,851 placed cells, 184.4 mW on the workload at TT (estimate).
 
 Our own scripts on the final databases and sign-off's netlists and parasitics (make check-targets check-flat check-scan):
 
