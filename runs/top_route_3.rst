@@ -40,7 +40,7 @@ The timing ECO (``make top-eco``) then read the routed database with extracted p
    shift at SS    hold  -6.21 ps    1 hold buffer, 2 nets
    func at SS     setup -8.35 ps    4 buffers in 11 nets, 12 nets
 
-Its repairs matched sign-off's figures to the picosecond, but its one detailed route did not work. Read back from the routed database, ``detailed_route`` assigns tracks to all 384,709 guides of the design on top of the existing wires, and its first pass had reached 1,203,945 markers at 70% when it was stopped. The finish stage therefore fills the routed database without the ECO, and the misses stand. A next attempt should leave guides only on the nets that the rounds touched, so that the router sees the rest as routed.
+Its repairs matched sign-off's figures to the picosecond, but its one detailed route did not work. Read back from the routed database, ``detailed_route`` assigns tracks to all 384,709 guides of the design on top of the existing wires, and its first pass had reached 1,203,945 markers at 70% when it was stopped. The finish stage therefore fills the routed database without the ECO, and the misses stand. A second attempt cleared the guides of every net that still had its wires, leaving 2,824 guides on the 384 touched nets. The router then assigned tracks to those alone, but its first pass again counted 570,804 markers at 30%, so the markers come from the existing wires as read back, not from the guides. That attempt was stopped as well, and the cause is open.
 
 Sign-off, ``signoff run signoff/pse_top.toml --record -j 6`` from a clean checkout of commit 4f1741d (build/signoff/pse_top):
 

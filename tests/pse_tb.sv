@@ -1285,15 +1285,6 @@ module pse_tb;
           end
   endtask
 
-  task automatic push_contribs(input int first, input int count);
-    for (int scan = first; scan < first + count; scan++)
-      for (int slice = 0; slice < 4; slice++)
-        if (scan_mask[scan][slice]) begin
-          push_record(local_record[scan][slice]);
-          scan_progress[scan] = cycle;
-        end
-  endtask
-
   task automatic push_contribs_from(input int first, input int count, input int offset);
     for (int position = 0; position < count; position++) begin
       int scan;
@@ -1389,7 +1380,7 @@ module pse_tb;
     withhold_all(1'b1);
     push_partials(first, count);
     wait_ingress_drained(4000);
-    push_contribs(first, count);
+    push_contribs_from(first, count, 0);
     wait_ingress_drained(4000);
     wait_cycles(100);
     clear_errors();
