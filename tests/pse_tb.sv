@@ -1305,6 +1305,9 @@ module pse_tb;
     logic [31:0] baseline [4];
     int copies [4];
     logic [31:0] first_copy [4];
+    int target;
+    int others [$];
+    logic [31:0] held [4];
     load_cases("workload", first, count);
     power_on();
     open_all(first, count);
@@ -1401,6 +1404,73 @@ module pse_tb;
       check_drops(slice, copies[slice], first_copy[slice], 5);
     clear_errors();
     withhold_all(1'b0);
+    for (int scan = first; scan < first + count; scan++) begin
+      scan_progress[scan] = cycle;
+      wait_scan(scan, 5000);
+    end
+    finish_all(first, count);
+    check_quiet();
+    check_combines(baseline, first, count);
+    check_no_drops();
+
+    // Sixteen one-flit stage-0 jobs a slice fill the fab_out buffer and then all eight job entries.
+    // The CONTRIB of slot 14 then leaves its send pending, so slot 14 is the only ready slot and
+    // stays the pick while its stage-0 partial is held.
+    note("Copy of the partial held by slot 14 while it waits at the pick");
+    target = -1;
+    for (int scan = first; scan < first + count; scan++)
+      if (scan_slot[scan] == 14)
+        target = scan;
+      else
+        others.push_back(scan);
+    if (target < 0 || others.size() < 16)
+      fail("workload has no scan in slot 14 or fewer than 16 others");
+    open_all(first, count);
+    read_combines(baseline);
+    withhold_all(1'b1);
+    for (int position = 0; position < 16; position++)
+      push_contribs_from(others[position], 1, 0);
+    wait_ingress_drained(4000);
+    wait_cycles(100);
+    for (int port = 0; port < 4; port++)
+      if (out_occupancy[port] != OUT_DEPTH)
+        fail($sformatf("fab_out%0d sent %0d flits before its credits ran out, not %0d", port, out_occupancy[port],
+                       OUT_DEPTH));
+    push_contribs_from(target, 1, 0);
+    wait_ingress_drained(2000);
+    wait_cycles(20);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!scan_mask[target][slice] || send_record[target][slice][0] < 0)
+        fail($sformatf("scan in slot 14 has no stage-0 partial for slice %0d", slice));
+      push_record(send_record[target][slice][0]);
+    end
+    wait_ingress_drained(2000);
+    wait_cycles(40);
+    read_combines(held);
+    for (int slice = 0; slice < 4; slice++)
+      if (held[slice] != baseline[slice])
+        fail($sformatf("slice %0d combined %0d times with its job queue full", slice, held[slice] - baseline[slice]));
+
+    clear_errors();
+    for (int slice = 0; slice < 4; slice++) begin
+      first_copy[slice] = records[send_record[target][slice][0]][31:0];
+      push_steered(with_header(random_elements(), first_copy[slice]));
+    end
+    settle();
+    for (int slice = 0; slice < 4; slice++)
+      check_drops(slice, 1, first_copy[slice], 5);
+    clear_errors();
+
+    withhold_all(1'b0);
+    for (int position = 16; position < others.size(); position++)
+      push_contribs_from(others[position], 1, 0);
+    for (int stage = 0; stage < 8; stage++)
+      for (int scan = first; scan < first + count; scan++)
+        for (int slice = 0; slice < 4; slice++)
+          if (scan_mask[scan][slice] && send_record[scan][slice][stage] >= 0 && !(scan == target && stage == 0)) begin
+            push_record(send_record[scan][slice][stage]);
+            scan_progress[scan] = cycle;
+          end
     for (int scan = first; scan < first + count; scan++) begin
       scan_progress[scan] = cycle;
       wait_scan(scan, 5000);
