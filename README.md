@@ -20,7 +20,7 @@ Open (each stands in `signoff/pending`):
 - 8 pins in dispatch over the 320 ps slew limit at SS (367.8 ps);
 - equiv and rtl, item macros: the slices' scan_in pins sit behind the top's scan segments and can't be listed under `[[inserted]]` (a `tool:` row; the top's scan-shift simulation stands in);
 - the locked planned sizes, which are twice the statement of work's cell estimates;
-- one mutant survivor in the slice (the presence update at slot 14) and two at the top, argued equivalent but not proved (runs/function_2.rst);
+- two mutant survivors at the top, argued equivalent but not proved (runs/function_2.rst); the slice's draw has none;
 - the ECO revision.
 
 ## Targets and measured results
@@ -40,7 +40,7 @@ Figures name the run that made them (records in `runs/`) and the commit whose RT
 | idle power | at most 15% of full load | 2.6% (standard cells, est.) | top sign-off 3 | 4f1741d |
 | DRC, LVS | clean | slice: 0 DRC, LVS clean; top: 0 judged DRC markers on 182 of 910 windows (the command's draw), LVS clean | slice sign-off 3; top sign-off 3 | 32df986; 4f1741d |
 | coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | slice sign-off 3; top sign-off 3 | 32df986; 4f1741d |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 19 of 20 (bench of 6d6376d); top 29 of 30, 19 of 20 | function 2; top sign-off 3 | 6d6376d; 4f1741d |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20 (bench of 220a27b); top 29 of 30, 19 of 20 | function 2; top sign-off 3 | 220a27b; 4f1741d |
 | cells | estimates 25,000 per slice, 14,000 top | 36,219 per slice, 27,107 top at synthesis | slice place 2 | 859c859 |
 
 ## Using the repository
