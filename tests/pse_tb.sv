@@ -1285,6 +1285,17 @@ module pse_tb;
           end
   endtask
 
+  task automatic complete_scans(input int first, input int count, input logic [31:0] baseline [4]);
+    for (int scan = first; scan < first + count; scan++) begin
+      scan_progress[scan] = cycle;
+      wait_scan(scan, 5000);
+    end
+    finish_all(first, count);
+    check_quiet();
+    check_combines(baseline, first, count);
+    check_no_drops();
+  endtask
+
   task automatic push_contribs_from(input int first, input int count, input int offset);
     for (int position = 0; position < count; position++) begin
       int scan;
@@ -1404,14 +1415,7 @@ module pse_tb;
       check_drops(slice, copies[slice], first_copy[slice], 5);
     clear_errors();
     withhold_all(1'b0);
-    for (int scan = first; scan < first + count; scan++) begin
-      scan_progress[scan] = cycle;
-      wait_scan(scan, 5000);
-    end
-    finish_all(first, count);
-    check_quiet();
-    check_combines(baseline, first, count);
-    check_no_drops();
+    complete_scans(first, count, baseline);
 
     // Sixteen one-flit stage-0 jobs a slice fill the fab_out buffer and then all eight job entries.
     // The CONTRIB of slot 14 then leaves its send pending, so slot 14 is the only ready slot and
@@ -1471,14 +1475,7 @@ module pse_tb;
             push_record(send_record[scan][slice][stage]);
             scan_progress[scan] = cycle;
           end
-    for (int scan = first; scan < first + count; scan++) begin
-      scan_progress[scan] = cycle;
-      wait_scan(scan, 5000);
-    end
-    finish_all(first, count);
-    check_quiet();
-    check_combines(baseline, first, count);
-    check_no_drops();
+    complete_scans(first, count, baseline);
   endtask
 
   // SCANS RUN
