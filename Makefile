@@ -7,7 +7,7 @@ include flow/backend.mk
 include checks/checks.mk
 include flow/handoff.mk
 
-.PHONY: all test ci-signoff-slice ci-signoff-top ci-flow model unit xprop formal signoff
+.PHONY: all test ci-signoff-slice ci-signoff-top ci-flow model unit xprop formal signoff signoff-slice-run
 
 all: test
 
@@ -34,14 +34,21 @@ ci-flow:
 # Every level from the checkout to GDS, then sign-off and our own scripts.
 # Every step runs even when an earlier verdict fails, and the target fails
 # at the end if any did.
+# The slice's sign-off (3 cores) runs beside the top's back end (6 cores).
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory slice-final slice-views
-	$(MAKE) --no-print-directory top-final
 	status=0; \
-	$(SIGNOFF) run signoff/pse_slice.toml -j $(NUM_CORES) || status=1; \
-	$(SIGNOFF) run signoff/pse_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-slice-run top-final || status=1; \
+	$(SIGNOFF) run signoff/pse_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-targets check-scan check-flat || status=1; \
 	exit $$status
+
+signoff-slice-run:
+	$(SIGNOFF) run signoff/pse_slice.toml -j 3 $(SIGNOFF_FLAGS)
 
 model:
 	bash model/run.sh

@@ -223,10 +223,11 @@ proc learn_units {added before after} {
 # branch is brought to its target by a chain of small buffers ahead of
 # its first buffer. The registers on clk and the slices' registers, which
 # count with the internal latency of the slice's view, are balanced to the
-# latest of them, at SS and FF together. Branches of registers that sample
-# a fabric input stand 5% earlier, since sign-off read them 30 ps later
-# against the mean arrival than the global-route estimate did, which their
-# zero minimum input delay could not absorb. The divider stands 11% earlier,
+# latest of them, at SS and FF together, the branches of the registers that
+# sample fabric inputs too: a 5% lead on those left them 76 ps ahead of the
+# mean arrival at SS (top sign-off 4), over the port skew bound, and their
+# hold at FF is now repaired by the post-route ECO on extracted parasitics.
+# The divider stands 11% earlier,
 # so that the AXI registers behind it stay within their bound. The test
 # input of the AXI clock mux is brought to where the AXI registers then
 # meet the others in the shift mode. axi_clk_out, from which the AXI port
@@ -238,7 +239,6 @@ proc learn_units {added before after} {
 proc balance_clocks {} {
     global branches targets axi_registers axi_out_output axi_out_input mux_func mux_test
     set divider_lead 0.11
-    set port_lead 0.05
     set axi_registers [tree_sinks [lindex [dict get $branches axi] 1]]
     set main_branches [lmap name [dict keys $branches] {
         expr {$name in {divider mux_test axi} ? [continue] : $name}
@@ -249,8 +249,7 @@ proc balance_clocks {} {
     foreach corner {SS FF} {
         set latest [tcl::mathfunc::max {*}[lmap name $main_branches {dict get $before $name $corner}]]
         foreach name $main_branches {
-            set lead [expr {[string match *_port_* $name] ? $port_lead : 0}]
-            dict set targets $name $corner [expr {(1 - $lead) * $latest}]
+            dict set targets $name $corner $latest
         }
         dict set targets divider $corner [expr {(1 - $divider_lead) * $latest}]
     }

@@ -15,8 +15,32 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M6 M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
-    -extend_to_boundary
+# The drop analysis draws each slice's current through one node on each of
+# its supply pin shapes (the M5 straps), at the shape's middle, so a pair of
+# M6 straps crosses the centre line of each row of slices: the pitch is the
+# one nearest 5.4 um that fits a whole number of pitches between the rows'
+# centre lines, and the gap between the VSS and VDD strap of a pair lies on
+# each centre line. With the pattern 5.4 um from the core's edge, the upper
+# row's centre lay 1.65 um from its nearest VSS strap and the lower row's
+# 0.49 um, and the drop read 10.8 mV and 6.0 mV at those slices (top
+# sign-off 4).
+set m6_width 0.288
+set m6_spacing 0.096
+set centres [lsort -real -unique [lmap inst [instances_of pse_slice] {
+    set box [$inst getBBox]
+    dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]
+}]]
+if {[llength $centres] != 2} {
+    flow_error "expected two rows of slices, found centre lines at $centres"
+}
+set rows_apart [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set m6_pitch [expr {round(1000 * $rows_apart / round($rows_apart / 5.4)) / 1000.0}]
+set core_y [dbu_to_um [[[ord::get_db_block] getCoreArea] yMin]]
+set pair_middle [expr {($m6_width + $m6_spacing) / 2}]
+set m6_offset [expr {fmod([lindex $centres 0] - $core_y - $pair_middle, $m6_pitch)}]
+puts "M6 straps: pitch $m6_pitch um, offset $m6_offset um, slice rows centred at $centres"
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+    -offset $m6_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
