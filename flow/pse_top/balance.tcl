@@ -231,11 +231,15 @@ proc learn_units {added before after} {
 # so that the AXI registers behind it stay within their bound. The test
 # input of the AXI clock mux is brought to where the AXI registers then
 # meet the others in the shift mode. axi_clk_out, from which the AXI port
-# budgets count, leaves 10% after the mean of the AXI registers, because in
+# budgets count, leaves 18% after the mean of the AXI registers, because in
 # the shift mode it carries scan_clk as data against the registers' mean
 # with a minimum delay of 0, and the derates on that clock path took 30 ps
-# of hold at FF. Hold repair pays for the AXI outputs in the functional
-# mode.
+# of hold at FF. At 10% it left 24.9 ps at FF (the pads fall short at FF)
+# and, once the fabric input branches lost their lead and the mean rose by
+# 8 ps, hold at FF in the shift mode read -5.1 ps on axi_clk_out at global
+# route, which repair cannot buffer; 18% aims at about 45 ps at FF. The AXI
+# budgets (940 ps of a 2,353 ps period) leave over 1 ns of setup either
+# way, and hold repair pays for the AXI outputs in the functional mode.
 proc balance_clocks {} {
     global branches targets axi_registers axi_out_output axi_out_input mux_func mux_test
     set divider_lead 0.11
@@ -268,7 +272,7 @@ proc balance_clocks {} {
 
     set before [forwarded_latencies]
     foreach corner {SS FF} {
-        dict set targets axi_out $corner [expr {1.10 * [dict get $before axi_registers $corner]}]
+        dict set targets axi_out $corner [expr {1.18 * [dict get $before axi_registers $corner]}]
         dict set targets mux_test $corner \
             [expr {[dict get $targets [lindex $main_branches 0] $corner] - [dict get $before axi_tree $corner]}]
     }
