@@ -44,15 +44,17 @@ check-vt:
 
 check-clock-tree: $(addprefix check-clock-tree-,$(CHECK_SCENES))
 
+TOP_CONFIG ?= signoff/pse_top.toml
 check-idle-power:
-	$(call check_run,idle_power,,python3 checks/idle_power.py -j $(CHECK_THREADS))
+	$(call check_run,idle_power,,python3 checks/idle_power.py -j $(CHECK_THREADS) --top-config $(TOP_CONFIG))
 
 # FLAT TIMING
 # One sta session for each mode and corner.
 check-flat: $(addprefix check-flat-,$(CHECK_SCENES))
 
+CHECK_FUNC_SDC ?= constraints/pse_top_func.sdc
 scene_env = CHECK_MODE=$(word 1,$(subst -, ,$(1))) CHECK_CORNER=$(word 2,$(subst -, ,$(1))) \
-  SLICE_RUN=$(SLICE_RUN) TOP_RUN=$(TOP_RUN) CHECK_WORK=$(CHECK_BUILD)
+  SLICE_RUN=$(SLICE_RUN) TOP_RUN=$(TOP_RUN) CHECK_WORK=$(CHECK_BUILD) CHECK_FUNC_SDC=$(CHECK_FUNC_SDC)
 
 check-clock-tree-%:
 	$(call check_run,clock_tree_$*,$(call scene_env,$*),$(CHECK_STA) checks/clock_tree.tcl)
@@ -70,3 +72,37 @@ check-scan-slice:
 
 check-scan-top:
 	$(call check_run,scan_top,,$(SCAN_SHIFT) --level pse_top --top-db $(TOP_DB) --work $(CHECK_BUILD)/scan_top)
+
+# ECO REVISION
+# Instances added, moved, resized or removed at each level against the
+# base's database, and any register that the revision adds or removes.
+ECO_TOP_BASE ?= build/pse_top/route.odb
+ECO_TOP_DB ?= build/pse_top_eco/pse_top/final.odb
+ECO_SLICE_BASE ?= build/pse_slice/final.odb
+ECO_SLICE_DB ?= build/pse_slice/final.odb
+ECO_CHANGES_ENV = ECO_TOP_BASE=$(ECO_TOP_BASE) ECO_TOP_DB=$(ECO_TOP_DB) \
+  ECO_SLICE_BASE=$(ECO_SLICE_BASE) ECO_SLICE_DB=$(ECO_SLICE_DB)
+
+.PHONY: check-eco-changes test-eco-changes
+check-eco-changes:
+	$(call check_run,eco_changes,$(ECO_CHANGES_ENV),$(CHECK_OPENROAD) checks/eco_changes.tcl)
+
+# The check must fail on a top with 13% of its cells moved and a new flop.
+ECO_BAD_DB = $(CHECK_BUILD)/eco_changes_bad.odb
+test-eco-changes:
+	@mkdir -p $(CHECK_BUILD)
+	ECO_TOP_BASE=$(ECO_TOP_BASE) BAD_DB=$(ECO_BAD_DB) $(CHECK_OPENROAD) tests/eco_changes/bad_top.tcl \
+	  > $(CHECK_BUILD)/eco_changes_bad.log 2>&1
+	! $(MAKE) --no-print-directory check-eco-changes ECO_TOP_DB=$(ECO_BAD_DB) > $(CHECK_BUILD)/eco_changes_test.log 2>&1
+	grep '^FAIL pse_top/changes' $(CHECK_BUILD)/eco_changes_test.log
+	grep '^FAIL pse_top/registers' $(CHECK_BUILD)/eco_changes_test.log
+
+# The top's own scripts on the ECO revision: channels, SLVT share, the flat
+# tree, flat timing at the revision's budgets, scan shift through its chains,
+# idle power and the instance count. The slice is the base's.
+ECO_CHECKS = TOP_DB=$(ECO_TOP_DB) TOP_RUN=build/signoff/pse_top_eco CHECK_BUILD=build/checks_eco \
+  CHECK_FUNC_SDC=eco/pse_top_func.sdc TOP_CONFIG=signoff/pse_top_eco.toml
+.PHONY: check-eco
+check-eco:
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) check-channels check-vt check-clock-tree check-idle-power \
+	  check-cells check-flat check-scan-top check-eco-changes

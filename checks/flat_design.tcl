@@ -5,7 +5,12 @@ set slice_run [expr {[info exists ::env(SLICE_RUN)] ? $::env(SLICE_RUN) : "build
 set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "build/signoff/pse_top"}]
 set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks"}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
-set sdc_files [list constraints/pse_top_$mode.sdc constraints/pse_top_common.sdc]
+# CHECK_FUNC_SDC names the ECO revision's functional constraints.
+set mode_sdc constraints/pse_top_$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)]} {
+    set mode_sdc $::env(CHECK_FUNC_SDC)
+}
+set sdc_files [list $mode_sdc constraints/pse_top_common.sdc]
 set kit_lib [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 
 proc need {path} {

@@ -16,10 +16,10 @@ RUNS = {
 }
 
 
-def measure(level, run, folder, threads, reuse):
+def measure(level, config, run, folder, threads, reuse):
     """Standard-cell power in mW of one level on one run, from sign-off's own power check."""
     if not reuse:
-        command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "--out", str(folder), "-j", str(threads)]
+        command = ["signoff", "run", config, "--only", "power", "--out", str(folder), "-j", str(threads)]
         for name, value in RUNS[run].items():
             command += ["-D", f"{name}={value}"]
         log = folder.with_name(folder.name + ".log")
@@ -58,15 +58,19 @@ def main():
     parser.add_argument("--out", default="build/signoff", help="folder that holds the power runs")
     parser.add_argument("-j", dest="threads", type=int, default=3)
     parser.add_argument("--reuse", action="store_true", help="read the reports of earlier runs, run nothing")
+    parser.add_argument("--top-config", default="signoff/pse_top.toml",
+                        help="sign-off configuration of the top: the base's, or the ECO revision's")
     arguments = parser.parse_args()
+    configs = {"pse_slice": "signoff/pse_slice.toml", "pse_top": arguments.top_config}
+    top_name = Path(arguments.top_config).stem
 
     engine = {}
     for run in RUNS:
         engine[run] = 0.0
         for level, copies in COPIES.items():
-            folder = Path(arguments.out) / f"power_{run}_{level}"
+            folder = Path(arguments.out) / f"power_{run}_{top_name if level == 'pse_top' else level}"
             try:
-                cells, figures = measure(level, run, folder, arguments.threads, arguments.reuse)
+                cells, figures = measure(level, configs[level], run, folder, arguments.threads, arguments.reuse)
             except Exception as error:
                 result(False, f"{level}/{run}", str(error), "the measurement could not run")
                 engine[run] = None

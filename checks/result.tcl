@@ -6,3 +6,18 @@ proc result {ok name figure bound} {
         incr ::failures
     }
 }
+
+# The block of a database in a database of its own, checked to be the level
+# named
+proc open_level_block {path level} {
+    if {![file exists $path]} {
+        error "no database $path"
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set block [[$db getChip] getBlock]
+    if {[$block getName] ne $level} {
+        error "$path holds [$block getName], not $level"
+    }
+    return $block
+}

@@ -11,15 +11,7 @@ source [file join [file dirname [info script]] result.tcl]
 # included. Not counted: fill and decap (class CORE SPACER), taps (CORE
 # WELLTAP), macros and the slice block.
 proc count_cells {level path} {
-    if {![file exists $path]} {
-        error "no database $path"
-    }
-    set db [odb::dbDatabase_create]
-    odb::read_db $db $path
-    set block [[$db getChip] getBlock]
-    if {[$block getName] ne $level} {
-        error "$path holds [$block getName], not $level"
-    }
+    set block [open_level_block $path $level]
     set counts [dict create all 0 L 0 R 0 SL 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -28,7 +20,7 @@ proc count_cells {level path} {
         dict incr counts all
         dict incr counts $vt
     }
-    odb::dbDatabase_destroy $db
+    odb::dbDatabase_destroy [$block getDb]
     if {![dict get $counts all]} {
         error "$path holds no standard cell"
     }

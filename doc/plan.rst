@@ -378,3 +378,113 @@ Notes on the scripts:
 - Clock gates in the timer. The shift mode holds SE of every root gate high, and OpenSTA then passes no rising edge through the ICG, because the condition of its falling-only arc disables the default arc. The flat sessions therefore read the SEQ Liberty from a copy without that condition.
 - Idle power. The slice's run measures u_slice0 in the top's bench, so the slices count as four times its power. The runs choose the bench run and its window with ``-D power_run``, ``power_from`` and ``power_to``, which the configurations must define under ``[vars]`` and use under ``[power]``. The workload run is measured from workload_start_ns to workload_end_ns, the idle run from idle_start_ns to idle_end_ns.
 - Scan shift. The netlists are written from the databases, and the cells come from the kit's Liberty through Yosys (``read_liberty``). Each clock gate gets a latch model, which ``read_liberty`` leaves out. The stores are stubs whose outputs stay unknown, which the shift tolerates because every scan flop then takes SI. Each chain gets its own pattern (a walking 1, a walking 0, 0011 repeated, then its number and the complement), so a chain that reaches the wrong scan_out fails as well. Icarus Verilog runs the shift.
+
+I/O ECO
+-------
+
+After the base sign-off the switch's crossbar moved its port columns, so the top-level owner raises every fabric port delay in the functional mode from 530 to 645 ps and moves the egress bus (fab_outN_valid, fab_outN_flit and fab_outN_credit, 648 pins) to the east half of the south edge. The shift mode and the AXI budgets do not change. The revision is an ECO on the base's routed top: the clock tree, the slice outlines, the logic and every other pin stay, no flop is added, and at most 12% of the top's instances and 5% of a slice's may be added or moved.
+
+Budget
+~~~~~~
+
+An egress output keeps 1176.5 - 645 - 35 = 496.5 ps from the mean clock arrival, for the port register's clock-to-output, the inverter behind it (SDFHx1 has only QN), the wire to the south edge and the port buffer. A credit input keeps the same less the credit register's setup time.
+
+Longest run
+~~~~~~~~~~~
+
+We first measured the routed top of top back end 3 (258.768 x 343.44 um die); the figures below are from that layout unless a line names the present base (251.856 x 330.48 um die, top back end 4 and later), on which the method is the same. The port registers stand in the east strip (x 244.8 to 257.9 um), port 0's at y 207.9 to 332.6 um and port 3's at y 99.6 to 148.8 um. In the base the inverter behind each register (SDFHx1 has only QN), and any buffer that repair put between them, stands beside the old east-edge pin, up to 105 um from its register. These cells, and the buffers in front of each credit register, move to their registers (378 in all), so that each run starts and ends there. On the south edge port 0 takes the east end (x 225.9 to 257.8 um), so its registers run straight down the east strip. The repeaters follow a fixed path: from the pin up to the middle of the south strip's full rows (y = 4.9 um), along them to the east strip, and up the east strip to the register side.
+
+- Longest output: fab_out0_flit[139], 334.1 um from its register to its pin.
+- Longest of all: fab_out0_credit, 386.6 um from its pin to the credit register's side in the north strip (x = 212.3 um).
+- On the present base (``eco/egress.tcl``'s run report on top back end 4): the longest output is fab_out0_flit[139] at 330.6 um in 3 stages, and the longest run is fab_out0_credit at 437.8 um in 4 stages.
+
+Wire
+~~~~
+
+Resistance and capacitance per layer were fitted over the 3,830 nets longer than 40 um in the base's extraction (the kit's rules, as sign-off extracts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r (ohm/um)
+     - c (fF/um)
+     - repeated, BUFx6f every 125 um (ps/mm)
+   * - M3
+     - 31.3
+     - 0.158
+     - 661
+   * - M5
+     - 18.7
+     - 0.189
+     - 582
+   * - M7
+     - 12.1
+     - 0.173
+     - 477
+
+The pins are on M5, and the run up the east strip takes M5 or M7 where the router finds room, so we plan on M5, the slower of the two. A bare millimetre of M5 is 18.7 kohm and 189 fF, and its 0.38 rcL^2 alone is 1.34 ns, so the run needs repeaters.
+
+Repeaters
+~~~~~~~~~
+
+We timed a chain of SDFHx1, INVx2, repeaters and the BUFx2 port buffer into 3 fF in OpenSTA at SS, with the SDC's 5% derates and the wire above cut into 20 segments per 50 um. BUFx6f_ASAP7_75t_L (LVT, like the top's flops) gave the best delay for its area. BUFx12f gains 8% for 1.8 times the area, and BUFx8 and BUFx4f are slower. On M5 the delay per millimetre is flat between 100 and 150 um of spacing (582 to 589 ps/mm), and the slew at a repeater input rises from 66 to 121 ps, so we place one at least every 125 um.
+
+- A run of length L gets n = ceil(L / 125 um) stages: 441 runs take two, 206 three and one four (on the present base 395, 252 and one).
+- The stage at the pin takes the whole 125 um, so that its repeater stands up in the east strip and the router can turn that wire anywhere over slice 3, where M6 and M7 are free. The rest of the run is cut evenly.
+- An output's first repeater stands beside its register's inverter, and its port buffer moves to the pin.
+- A credit input's port buffer moves to its pin, its first repeater stands beside it, and the last drives the old loads.
+- 1,504 repeaters are added, and 648 port buffers and 378 register-side cells move: 2,530 instances, 5.6% of the base top's 45,053 (on the present base 1,550 repeaters and 394 register-side cells).
+
+The longest output, 334.1 um in stages of 104.5, 104.5 and 125 um on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps at SS
+   * - SDFHx1 clock to QN
+     - 68.7
+   * - INVx2
+     - 11.1
+   * - first repeater
+     - 28.3
+   * - two stages of wire and repeater
+     - 123.3
+   * - last wire and port buffer into 3 fF
+     - 85.9
+   * - total
+     - 317.3
+   * - budget
+     - 496.5
+   * - left
+     - 179.2
+
+On M3 the same chain takes 340.3 ps and on M7 285.6 ps. The margin covers a port register clocked after the mean (sign-off allows 58.8 ps), detours and the wire of a dense bus, which the first pass below showed to be slower than the model.
+
+First pass
+~~~~~~~~~~
+
+A first pass started each output's run at the inverter beside the old pin and cut every run evenly. Routed and extracted, port 0's outputs missed by 71.1 ps before the rounds, and sign-off read +5.0 ps after the SS round had resized 52 cells. Two causes were measured:
+
+- A port 0 register at y = 235 um drove its inverter 105 um up the east strip, and the run then came back down past the register.
+- The bus's stages took about 95 ps per 120 um, where the model gives 70. 40% of the bus was routed on M2 and M3, and over the bus the extracted wire averaged 25.1 ohm/um and 0.189 fF/um, with 18 vias of 16.4 ohm on each stage. That is about 790 ps/mm.
+
+The register-side cells therefore move, and at 790 ps/mm the longest output comes to about 400 ps, still inside the budget. With those moves and the even cut, the global route of the changed nets ran for over 25 minutes in its maze stage. With the full stage at the pin, which keeps more repeaters out of the 10.8-um south strip, it takes under a minute.
+
+Results
+~~~~~~~
+
+Each run of the revision has its record in runs/ (top ECO revision 1 on top back end 3, and the later ones on the present base), with its sign-off figures and the instance count.
+
+Flow
+~~~~
+
+``make top-eco-rev`` builds the revision from the base's routed top (``build/pse_top/route.odb``) into ``build/pse_top_eco``, in openroad sessions of its own:
+
+1. ``eco/egress.tcl`` moves the pins (``eco/pins.tcl``), the port buffers and the register-side cells, adds the repeaters, legalizes them with every unchanged cell locked and routes the changed nets globally. It then times the egress paths at SS on the new guides with the revision's SDC (``eco/pse_top_func.sdc``, the base's functional SDC with the fabric delays raised) and stops if either kind misses.
+2. ``eco/egress.tcl`` also takes the wires off every net on a new, moved or resized cell, on an egress pin, or on a cell that abuts such a cell (within 0.3 um), and ``eco/route.tcl`` routes them in detail while every other net keeps its wires. With only the changed nets stripped, the router once stopped after 40 minutes with DRT-1231 on a scan enable pin beside the new repeaters, on a net that the ECO had not touched; the abutting cells' nets are stripped for that reason. Should the route still fail, ``eco/eco.tcl`` takes every signal wire off and routes the whole top again from the guides.
+3. The flow's four timing rounds (FF func, FF shift, SS shift, SS func) repair hold, setup and slew on extracted parasitics, run from a copy of ``flow/`` whose constraints folder names the revision's SDC.
+4. A second detailed route of the nets that the rounds touched (with the same fallback), the flow's ECO route for its timing report, and fill and GDS as in the base.
+
+``make check-eco-changes`` counts the instances that the revision adds, moves, resizes or removes at each level against the base's database, with fill left out, and fails over 12% at the top or 5% in a slice, or on any register added or removed. ``make test-eco-changes`` shows it failing on a top with 13% of its cells moved and one new flop.

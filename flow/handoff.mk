@@ -1,11 +1,12 @@
 # HAND-OFF
 # Views of the slice and the top for chip integration, under
 # build/handoff/REVISION/LEVEL. The ECO revision's top joins them once
-# build/pse_top_eco/final.odb exists, with the SDC of ECO_CONSTRAINTS.
+# build/pse_top_eco/pse_top/final.odb exists, with the SDC of
+# ECO_CONSTRAINTS, which make top-eco-rev writes.
 HANDOFF_REVISION ?= base
 ECO_REVISION ?= eco
-ECO_BUILD ?= $(FLOW_BUILD)/pse_top_eco
-ECO_CONSTRAINTS ?= constraints
+ECO_BUILD ?= $(FLOW_BUILD)/pse_top_eco/pse_top
+ECO_CONSTRAINTS ?= $(FLOW_BUILD)/pse_top_eco/constraints
 HANDOFF_THREADS ?= 4
 
 HANDOFF = $(FLOW_BUILD)/handoff

@@ -186,3 +186,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 35,994 placed cells (73.6%)
      - top_route_4.rst, top_eco_1.rst
+   * - top ECO revision 1 (on top back end 3), sign-off
+     - pse_top
+     - GDS of the I/O ECO revision, sign-off timing, layout and frozen: FAIL on 2 slew pins
+     - +18.6
+     - 0
+     - +3.8
+     -
+     - not run (0 router violations)
+     - 5,820 cells + 59,238 blocks
+     - top_eco_rev_1.rst

@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow pse_top session.tcl]
+
+set eco_dir [file dirname [file normalize [info script]]]
+set flow_copy [file normalize $::env(ECO_FLOW)]
+
+# A session that may fail: true when it ends well
+proc session_passes {script log settings} {
+    global build_dir
+    dict for {name value} $settings {
+        set ::env($name) $value
+    }
+    set ::env(ECO_ROUTE_STRIP_ALL) [dict exists $settings ECO_ROUTE_STRIP_ALL]
+    set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        -log [file join $build_dir logs $log.log] $script >@ stdout 2>@ stderr}]
+    return [expr {!$status}]
+}
+
+# Detailed routing of the nets that have lost their wires; should the router
+# stop (DRT-1231 on a pin beside the new cells), every wire is taken off and
+# the design is routed again from the guides.
+proc route_changed {from to} {
+    global eco_dir
+    set script [file join $eco_dir route.tcl]
+    set settings [dict create ECO_ROUTE_FROM $from ECO_ROUTE_TO $to]
+    if {[session_passes $script ${to} $settings]} {
+        return
+    }
+    puts "ECO: the route of the changed nets failed, routing every net again"
+    dict set settings ECO_ROUTE_STRIP_ALL 1
+    if {![session_passes $script ${to}_all $settings]} {
+        flow_error "$to: detailed routing failed twice, see logs/${to}.log and logs/${to}_all.log"
+    }
+}
+
+# EGRESS BUS
+# Pins, port buffers and repeaters on the base's routed top, then a detailed
+# route, so that the rounds time the new wires as extracted.
+run_session [file join $eco_dir egress.tcl] egress {}
+route_changed egress egress_routed
+
+# TIMING ROUNDS
+# The flow's own rounds, run from a copy of flow/ beside a constraints
+# folder that holds the revision's SDC, because read_constraints reads the
+# folder next to the scripts.
+foreach {from to corner mode} {
+    egress_routed eco_ff_func FF func
+    eco_ff_func eco_ff_shift FF shift
+    eco_ff_shift eco_ss_shift SS shift
+    eco_ss_shift eco_ss_func SS func
+} {
+    run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
+        FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+}
+
+# ROUTING AND TIMING AFTER
+# The rounds' nets are routed as the egress move was. The flow's ECO route
+# then finds every net wired, writes the stage and times it at SS.
+route_changed eco_ss_func eco_routed
+run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
+
+# FILL AND GDS
+run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]
