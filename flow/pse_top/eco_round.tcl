@@ -29,11 +29,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# A round repairs when a slack is under its margin, not only when it is
+# negative: a round that found +0.12 ps of hold at FF and repaired nothing
+# left -0.09 ps at sign-off (ECO revision, rehearsal on top back end 4).
+# Detailed routing after the rounds moves hold slack by a few ps, so hold
+# gets a margin of 8 ps, and setup 5 ps.
+set eco_hold_margin 8
+set eco_setup_margin 5
 set setup_round [expr {$corner eq "SS" && $mode eq "func"}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {$setup_round && ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]) > 0}]
-if {$hold_slack >= 0 && (!$setup_round || $setup_slack >= 0) && !$electrical} {
+set hold_short [expr {$hold_slack < $eco_hold_margin}]
+set setup_short [expr {$setup_round && $setup_slack < $eco_setup_margin}]
+if {!$hold_short && !$setup_short && !$electrical} {
     puts "nothing to repair"
     write_stage $stage
     exit 0
@@ -63,19 +72,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # REPAIR
-# Detailed routing after the rounds routes every net again, which moves
-# hold slack by a few ps, so hold gets that margin.
-set eco_hold_margin 8
 set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
 set_global_routing_layer_adjustment M2-$routing_top($level) 0.25
 global_route -start_incremental
 if {$electrical} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-if {$setup_round && $setup_slack < 0} {
-    repair_timing -setup -setup_margin 5 -verbose
+if {$setup_short} {
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
 }
-if {$hold_slack < 0} {
+if {$hold_short} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 # Only new and resized cells move. Legalizing the whole routed design
