@@ -196,3 +196,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - not run (0 router violations)
      - 5,820 cells + 59,238 blocks
      - top_eco_rev_1.rst
+   * - top ECO revision 2 (rehearsal on top back end 4), sign-off
+     - pse_top
+     - GDS of the I/O ECO revision and a whole sign-off run: FAIL (the base's IR drop and port skew, hold -0.09 ps at FF, a stale pending row, no record yet)
+     - +6.1 (flow)
+     - 0
+     - -0.1
+     -
+     - 0
+     - 5.99% of the top's instances changed
+     - top_eco_rev_2.rst
