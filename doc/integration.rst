@@ -27,7 +27,7 @@ Every port budget of the base revision is met as it is timed. The port skew miss
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the slice and the top from the final databases that the flow left, into ``build/handoff/base/LEVEL``. Once ``build/pse_top_eco/final.odb`` exists, it also writes the ECO revision's top into the folder named by ``ECO_REVISION``, with the SDC from the folder named by ``ECO_CONSTRAINTS``. The ECO revision shares the base revision's slice views.
+``make handoff`` writes the views of the slice and the top from the final databases that the flow left, into ``build/handoff/base/LEVEL``. Once ``build/pse_top_eco/pse_top/final.odb`` exists (``make top-eco-rev``), it also writes the ECO revision's top into ``build/handoff/eco/pse_top``, with the SDC from the constraints folder that ``make top-eco-rev`` writes (``build/pse_top_eco/constraints``: the base's SDC with the lines of ``eco/pse_top_func.sdc`` after the functional one). The ECO revision shares the base revision's slice views.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +584,7 @@ A budget is the outside share of a path. For an input it is the latest arrival a
      - 1000 (maximum delay)
      -
 
-The scan ports take the fabric budget in the functional mode because the tester holds them still. In the shift mode axi_clk_out carries scan_clk and is timed as data. The plan names no change for the ECO revision but the fabric budgets, and the ECO revision's SDC is not written yet.
+The scan ports take the fabric budget in the functional mode because the tester holds them still. In the shift mode axi_clk_out carries scan_clk and is timed as data. The plan names no change for the ECO revision but the fabric budgets: ``eco/pse_top_func.sdc`` reads the base's functional SDC and raises the input and output delays of every fabric port to 645 ps against the same mean clock arrival. The shift mode's SDC is the base's.
 
 The mode ports are held by case analysis: test_mode and scan_en at 0 in the functional mode and at 1 in the shift mode.
 
@@ -694,33 +694,12 @@ Every figure below was measured by the sign-off command or our scripts in the na
 
 The records do not break the top's 182.9 mW down, so the share of the slices and tables in it is not known. The engine's idle ratio sums the top and four times the slice's power measured on ``u_slice0`` in the top's bench, without the macros.
 
-The IR analysis takes each macro at an assumed power (Actinolite-PSE plan, Budgets):
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro
-     - assumed power
-     - in the engine
-   * - fakeram_256x128 (arrival store)
-     - 1.5 mW
-     - 4
-   * - fakeregfile_32x46 (running-partial store)
-     - 0.3 mW
-     - 12
-   * - fakeram7_128x64 (descriptor table)
-     - 0.3 mW
-     - 1
-   * - fakeram7_256x32 (route table)
-     - 0.3 mW
-     - 1
-
-That is 2.4 mW for the stores of one slice and 10.2 mW for the engine. The power run of slice sign-off 2 put 18.99 mW into one slice's stores, so the IR figures assume far less macro current than the power figures report, and the IR margin at that current has not been checked.
+The IR analysis draws each instance's current from the power check of the same sign-off run, macros included, so the stores and tables count at the power that their typical-only Liberty gives on the workload. In the slice's run (slice sign-off 5) that is 3.92 mW for the arrival store and 5.02 to 5.03 mW for each of the three running-partial banks, 18.99 mW of the slice's 37.97 mW; at the top each slice counts as one instance of 37.97 mW. The locked limits also list an assumed power for each macro (Actinolite-PSE plan, Budgets): 1.5 mW for fakeram_256x128 and 0.3 mW for fakeregfile_32x46, well under what Liberty gives, so the drop figures are not at the assumed power but at Liberty's.
 
 What rests on estimates
 -----------------------
 
 - The stores and tables have a typical view only. Their timing at SS and FF is the typical view with 10% derate on each side, so every timing model and slack that crosses them is an estimate.
-- Every power and IR figure in this note is an estimate, for the reason above and because the IR analysis takes the macros at the assumed power.
+- Every power and IR figure in this note is an estimate, for the reason above: the macros' power is their typical-only Liberty's.
 - The stores and tables have no layout, so DRC and LVS do not cover them and the chip's merge must supply them.
 - The ECO revision has no layout, no SDC and no views yet, and its pin map above is empty.

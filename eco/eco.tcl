@@ -4,32 +4,21 @@ source [file join [file dirname [info script]] .. flow pse_top session.tcl]
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_copy [file normalize $::env(ECO_FLOW)]
 
-# A session that may fail: true when it ends well
-proc session_passes {script log settings} {
-    global build_dir
-    dict for {name value} $settings {
-        set ::env($name) $value
-    }
-    set ::env(ECO_ROUTE_STRIP_ALL) [dict exists $settings ECO_ROUTE_STRIP_ALL]
-    set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-        -log [file join $build_dir logs $log.log] $script >@ stdout 2>@ stderr}]
-    return [expr {!$status}]
-}
-
-# Detailed routing of the nets that have lost their wires; should the router
-# stop (DRT-1231 on a pin beside the new cells), every wire is taken off and
-# the design is routed again from the guides.
+# Detailed routing of the nets that have lost their wires, again with the
+# nets of any pin that the router finds without access point (DRT-1231);
+# should that fail, every wire is taken off and the design is routed again
+# from the guides.
 proc route_changed {from to} {
     global eco_dir
     set script [file join $eco_dir route.tcl]
-    set settings [dict create ECO_ROUTE_FROM $from ECO_ROUTE_TO $to]
-    if {[session_passes $script ${to} $settings]} {
+    if {[route_until_access $script $to ECO_ROUTE_FROM $from \
+            [dict create ECO_ROUTE_TO $to ECO_ROUTE_STRIP_ALL 0]] ne ""} {
         return
     }
     puts "ECO: the route of the changed nets failed, routing every net again"
-    dict set settings ECO_ROUTE_STRIP_ALL 1
-    if {![session_passes $script ${to}_all $settings]} {
-        flow_error "$to: detailed routing failed twice, see logs/${to}.log and logs/${to}_all.log"
+    if {![session_ends_well $script ${to}_all [dict create ECO_ROUTE_FROM $from ECO_ROUTE_TO $to \
+            ECO_ROUTE_STRIP_ALL 1]]} {
+        flow_error "$to: detailed routing failed, see logs/${to}*.log"
     }
 }
 

@@ -16,4 +16,6 @@ foreach {from to corner mode} {
     run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
         FLOW_CORNER $corner FLOW_MODE $mode]
 }
-run_session eco_route.tcl eco_route [dict create FLOW_REPAIR_FROM eco_ss_func]
+if {[route_until_access eco_route.tcl eco_route FLOW_REPAIR_FROM eco_ss_func {}] eq ""} {
+    flow_error "eco_route.tcl failed, see logs/eco_route*.log"
+}
