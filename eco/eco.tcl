@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow pse_top session.tcl]
+source [file join [file dirname [info script]] .. flow pse_top retry.tcl]
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_copy [file normalize $::env(ECO_FLOW)]

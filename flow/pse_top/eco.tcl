@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] retry.tcl]
 
 # TIMING ECO
 # Rounds on the routed database with extracted parasitics, one corner and
