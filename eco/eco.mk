@@ -29,3 +29,10 @@ top-eco-rev: $(ECO)/pse_top/final.gds
 
 signoff-eco-rev: top-eco-rev
 	$(SIGNOFF) run signoff/pse_top_eco.toml -j $(NUM_CORES)
+
+# The revision's layout picture, beside the base's (make pictures)
+runs/pse_top_eco.png: $(ECO)/pse_top/final.odb flow/picture.py
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -python flow/picture.py $< $@ \
+	  > $(ECO)/pse_top/logs/picture.log 2>&1 \
+	  || (tail -n 20 $(ECO)/pse_top/logs/picture.log; exit 1)
+pictures: runs/pse_top_eco.png
