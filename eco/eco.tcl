@@ -12,15 +12,13 @@ set flow_copy [file normalize $::env(ECO_FLOW)]
 proc route_changed {from to} {
     global eco_dir
     set script [file join $eco_dir route.tcl]
-    if {[route_until_access $script $to ECO_ROUTE_FROM $from \
-            [dict create ECO_ROUTE_TO $to ECO_ROUTE_STRIP_ALL 0]] ne ""} {
+    if {[route_until_access $script $to ECO_ROUTE_FROM $from [dict create ECO_ROUTE_TO $to]] ne ""} {
         return
     }
-    puts "ECO: the route of the changed nets failed, routing every net again"
-    if {![session_ends_well $script ${to}_all [dict create ECO_ROUTE_FROM $from ECO_ROUTE_TO $to \
-            ECO_ROUTE_STRIP_ALL 1]]} {
-        flow_error "$to: detailed routing failed, see logs/${to}*.log"
-    }
+    puts "ECO: the route of the changed nets failed, routing every net from the guides"
+    run_session strip_nets.tcl strip_${to}_all [dict create FLOW_STRIP_FROM $from \
+        FLOW_STRIP_TO ${from}_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+    run_session $script ${to}_all [dict create ECO_ROUTE_FROM ${from}_all ECO_ROUTE_TO $to]
 }
 
 # EGRESS BUS

@@ -5,24 +5,16 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # WIRES
-# The nets that the step before changed have lost their wires, and the rest
-# keep theirs. With ECO_ROUTE_STRIP_ALL set (the fallback when that route
-# fails), every signal wire is taken off and the router works from the
-# guides: its first pass routes every net again either way.
-set stripped 0
+# The nets that the step before changed have lost their wires (or, in
+# eco/eco.tcl's fallback, every signal net has), and the rest keep theirs.
 set unrouted 0
-set strip_all [expr {[info exists ::env(ECO_ROUTE_STRIP_ALL)] && $::env(ECO_ROUTE_STRIP_ALL)}]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$strip_all && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stripped
-    } elseif {$wire eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         incr unrouted
     }
 }
-puts "wires taken off: $stripped nets; nets without wires before: $unrouted"
+puts "nets without wires before the route: $unrouted"
 
 # DETAILED ROUTING
 set stage $::env(ECO_ROUTE_TO)

@@ -17,6 +17,11 @@ foreach {from to corner mode} {
     run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
         FLOW_CORNER $corner FLOW_MODE $mode]
 }
+# Should the route of the touched nets fail, every signal wire is taken
+# off and the top is routed from the guides.
 if {[route_until_access eco_route.tcl eco_route FLOW_REPAIR_FROM eco_ss_func {}] eq ""} {
-    flow_error "eco_route.tcl failed, see logs/eco_route*.log"
+    puts "the route of the touched nets failed, routing every net from the guides"
+    run_session strip_nets.tcl strip_all [dict create FLOW_STRIP_FROM eco_ss_func \
+        FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+    run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
 }

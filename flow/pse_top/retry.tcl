@@ -18,13 +18,17 @@ proc session_ends_well {script log settings} {
 # a net that it ripped up but that nothing had changed, as it did on
 # u_regs/gen_slice[0].drop_header[19] at the top twice (clean build 2).
 # The wires of the nets named in such errors are then taken off as well,
-# and the route runs again, at most three times in all. The settings name
+# and the route runs again, at most twice in all: in clean build 2 each of
+# three attempts stopped on a new pin (u_regs/gen_slice[0].drop_header[19]/D,
+# u_dispatch/slice_flit[423]/D, u_ingress_port0/entry[5][155]/SE), about
+# 25 minutes in, so the callers then take every wire off and route from
+# the guides. The settings name
 # the database read (from_key) and the rest; returns the database routed
 # from, or an empty string if the route failed for another reason or
-# three times.
+# twice.
 proc route_until_access {script log from_key from settings} {
     global build_dir
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
         set name [expr {$attempt == 1 ? $log : "${log}_$attempt"}]
         dict set settings $from_key $from
         if {[session_ends_well $script $name $settings]} {
@@ -39,7 +43,7 @@ proc route_until_access {script log from_key from settings} {
         }
         puts "$name: no access point on [join $pins {, }]; their nets lose their wires"
         run_session strip_nets.tcl strip_${log}_$attempt [dict create FLOW_STRIP_FROM $from \
-            FLOW_STRIP_TO ${from}_strip$attempt FLOW_STRIP_PINS $pins]
+            FLOW_STRIP_TO ${from}_strip$attempt FLOW_STRIP_PINS $pins FLOW_STRIP_ALL 0]
         set from ${from}_strip$attempt
     }
     return ""
