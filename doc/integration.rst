@@ -14,15 +14,15 @@ Revisions
      - changes
      - state
    * - base
-     - top back end 4 on the slice of slice back end 4
+     - top back end 4 on the slice of slice back end 4; the rebuild (clean build 2) is not finished at this commit
      -
-     - The slice is signed off (slice sign-off 4). The top is not (top sign-off 4). Setup, hold and slew pass at every corner in both modes, but the static IR drop at VSS is 1.547% against 1.5% and the port skew of the fabric input registers at SS is 75.9 ps against 58.8 ps.
+     - The slice is signed off and released (slice release 1). The top is not: its last whole sign-off run (top sign-off 4) passed setup, hold and slew at every corner in both modes, but missed static IR drop at VSS (1.547% against 1.5%) and the port skew of the fabric input registers at SS (75.9 ps against 58.8 ps). Its rebuild carries the fixes for both.
    * - ECO
-     - none yet
+     - top ECO revision 2, on top back end 4
      - Fabric budgets rise from 530 to 645 ps, and the egress bus moves to the east half of the south edge (Actinolite-PSE plan, Budgets and Levels and floorplan).
-     - not built
+     - Built and signed off once, whole, on the old base: equivalence with the frozen RTL, the frozen checks, DRC and LVS passed; it shares the base's IR drop and port skew misses and missed hold by 0.09 ps at one endpoint. Not yet built on the rebuilt base.
 
-Every port budget of the base revision is met as it is timed. The port skew miss means that the registers behind the fabric inputs are clocked up to 75.9 ps ahead of the mean clock arrival at SS, against the 5% that the budgets assume.
+In top sign-off 4 every port budget of the base revision is met as it is timed. The port skew miss means that the registers behind the fabric inputs are clocked up to 75.9 ps ahead of the mean clock arrival at SS, against the 5% that the budgets assume.
 
 Hand-off views
 --------------
@@ -438,39 +438,89 @@ The table is printed again from every new layout. Since top back end 3 the slice
 ECO pin map
 ~~~~~~~~~~~
 
-The ECO revision moves the egress bus to the east half of the south edge. Its pin map is printed from its final database once it is built (``TOP_DB=build/pse_top_eco/final.odb``).
+The ECO revision moves the egress bus to the east half of the south edge; every other pin stays where the base has it. The crossbar faces the south edge and reads the ports 3, 2, 1, 0 from west to east, as it read them on the east edge from south to north. Each port keeps its valid, its flit bits in ascending order and its credit together, all on M5 at the south edge, 0.024 um wide, on the M5 tracks, with neighbours 0.192 or 0.240 um apart. ``flow/integration_tables.tcl`` printed the rows below from the ECO revision's final database on top back end 4 (top ECO revision 2); the rebuilt base keeps the same die and outline, and the table is printed again from its revision once that is built (``TOP_DB=build/pse_top_eco/pse_top/final.odb``).
 
-.. list-table:: Pins of the ECO revision
+.. list-table:: Egress pins of the ECO revision (south edge, from the west end)
    :header-rows: 1
 
-   * - edge
-     - port
+   * - port
      - dir
      - pins
      - layer
      - from (um)
      - to (um)
-   * - west
-     - ``fab_inN_valid``, ``fab_inN_flit``, ``fab_inN_credit``
-     -
-     -
-     -
-     -
-     -
-   * - south, east half
-     - egress bus
-     -
-     -
-     -
-     -
-     -
-   * - north
-     - clock, resets, test, scan and AXI
-     -
-     -
-     -
-     -
-     -
+   * - ``fab_out3_valid``
+     - output
+     - 1
+     - M5
+     - 126.01
+     - 126.01
+   * - ``fab_out3_flit``
+     - output
+     - 160
+     - M5
+     - 126.20
+     - 156.88
+   * - ``fab_out3_credit``
+     - input
+     - 1
+     - M5
+     - 157.07
+     - 157.07
+   * - ``fab_out2_valid``
+     - output
+     - 1
+     - M5
+     - 157.26
+     - 157.26
+   * - ``fab_out2_flit``
+     - output
+     - 160
+     - M5
+     - 157.45
+     - 188.12
+   * - ``fab_out2_credit``
+     - input
+     - 1
+     - M5
+     - 188.36
+     - 188.36
+   * - ``fab_out1_valid``
+     - output
+     - 1
+     - M5
+     - 188.56
+     - 188.56
+   * - ``fab_out1_flit``
+     - output
+     - 160
+     - M5
+     - 188.75
+     - 219.42
+   * - ``fab_out1_credit``
+     - input
+     - 1
+     - M5
+     - 219.61
+     - 219.61
+   * - ``fab_out0_valid``
+     - output
+     - 1
+     - M5
+     - 219.80
+     - 219.80
+   * - ``fab_out0_flit``
+     - output
+     - 160
+     - M5
+     - 220.00
+     - 250.67
+   * - ``fab_out0_credit``
+     - input
+     - 1
+     - M5
+     - 250.86
+     - 250.86
 
 Clocks
 ------
@@ -702,4 +752,4 @@ What rests on estimates
 - The stores and tables have a typical view only. Their timing at SS and FF is the typical view with 10% derate on each side, so every timing model and slack that crosses them is an estimate.
 - Every power and IR figure in this note is an estimate, for the reason above: the macros' power is their typical-only Liberty's.
 - The stores and tables have no layout, so DRC and LVS do not cover them and the chip's merge must supply them.
-- The ECO revision has no layout, no SDC and no views yet, and its pin map above is empty.
+- The ECO revision's layout, views and pin map above come from its build on top back end 4 (top ECO revision 2); its build on the rebuilt base is not done at this commit, and ``make handoff`` has not been run for it.

@@ -3,6 +3,19 @@ Clean build 1: make signoff from a fresh clone of 0d7f553
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 0d7f553 with an empty build folder, on 6 threads for the flow and 3 for the slice's sign-off beside it. The commit changed the top's M6 grid (the pitch that puts a VDD/VSS pair on each row of slices' centre line) and removed the 5% lead of the fabric input registers' branches.
 
+IR drop with the new grid, before the build
+-------------------------------------------
+
+Top sign-off 4 read 10.8 mV (1.547%) at VSS on u_slice0 and u_slice1 and 6.0 mV on u_slice2 and u_slice3. The drop analysis feeds a slice's current through one node on each of its supply pin shapes (its M5 straps), at the middle of the shape, so the drop at a slice rests on how far its centre line lies from the nearest M6 strap of the net: 1.65 um for the upper row and 0.49 um for the lower row in that layout. Before the build, sign-off's own drop scripts (build/signoff/pse_top/ir/VDD.tcl and VSS.tcl of top sign-off 4) ran again in a session of our own on the final database of top back end 4 with only its supply nets rebuilt by the new flow/pse_top/pdn.tcl (M6 pitch 5.482 um, a VDD/VSS pair centred on each row's centre line):
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 5.60e-03 V   Percentage drop: 0.80 %
+   VSS  Worstcase IR drop: 5.61e-03 V   Percentage drop: 0.80 %
+   worst node: clkbuf_branch_free_port_west1 (129.28, 148.50), at the clock root in the channel
+
+This is an estimate on typical-only SRAM models and not a sign-off run; the rebuilt top's own sign-off run gives the figure.
+
 Slice
 -----
 

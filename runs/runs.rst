@@ -206,3 +206,23 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 5.99% of the top's instances changed
      - top_eco_rev_2.rst
+   * - clean build 1 (slice back end 5, slice sign-off 5)
+     - both
+     - make signoff from an empty build: slice GDS and SIGNOFF PASS, recorded; the top stopped after global route (shift hold -5.1 ps on axi_clk_out at FF)
+     - +122.3 (slice)
+     - 0
+     - +8.1 (slice)
+     - 0
+     - 0
+     - 5,276 (54.0%)
+     - clean_build_1.rst
+   * - slice release 1
+     - pse_slice
+     - signoff run --release: SIGNOFF PASS
+     - +122.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 5,276 (54.0%)
+     - release_1.rst
