@@ -46,6 +46,7 @@ foreach {from to corner mode} {
 # then finds every net wired, writes the stage and times it at SS.
 route_changed eco_ss_func eco_routed
 run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
+run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
 
 # FILL AND GDS
 run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]

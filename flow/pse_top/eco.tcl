@@ -25,3 +25,8 @@ if {[route_until_access eco_route.tcl eco_route FLOW_REPAIR_FROM eco_ss_func {}]
         FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
     run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
 }
+
+# SLEW
+# Drivers near Liberty's slew limit after the last route take their LVT
+# cell, whose layout is the same (flow/pse_top/slew_swap.tcl).
+run_session slew_swap.tcl slew_swap [dict create FLOW_SWAP_DB eco]
