@@ -14,15 +14,15 @@ Revisions
      - changes
      - state
    * - base
-     - top back end 4 on the slice of slice back end 4; the rebuild (clean build 2) is not finished at this commit
+     - clean build 2 on the slice of clean build 1
      -
-     - The slice is signed off and released (slice release 1). The top is not: its last whole sign-off run (top sign-off 4) passed setup, hold and slew at every corner in both modes, but missed static IR drop at VSS (1.547% against 1.5%) and the port skew of the fabric input registers at SS (75.9 ps against 58.8 ps). Its rebuild carries the fixes for both.
+     - Signed off: SIGNOFF PASS at pse_slice (and with ``--release``, slice release 1) and at pse_top (clean build 2). Setup +6.8 ps at SS, hold +2.0 ps at FF, static IR drop 0.78% (est.), port skew 32.0 ps.
    * - ECO
-     - top ECO revision 2, on top back end 4
+     - top ECO revision 3, on clean build 2's routed top
      - Fabric budgets rise from 530 to 645 ps, and the egress bus moves to the east half of the south edge (Actinolite-PSE plan, Budgets and Levels and floorplan).
-     - Built and signed off once, whole, on the old base: equivalence with the frozen RTL, the frozen checks, DRC and LVS passed; it shares the base's IR drop and port skew misses and missed hold by 0.09 ps at one endpoint. Not yet built on the rebuilt base.
+     - Signed off: SIGNOFF PASS at pse_top_eco, with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the frozen RTL. Setup +5.6 ps at SS, hold +5.0 ps at FF, static IR drop 0.86% (est.), port skew 32.0 ps. The slice is the base's.
 
-In top sign-off 4 every port budget of the base revision is met as it is timed. The port skew miss means that the registers behind the fabric inputs are clocked up to 75.9 ps ahead of the mean clock arrival at SS, against the 5% that the budgets assume.
+In both sign-off runs every port budget is met as it is timed. The pin, clock and scan chain tables below were printed from top back end 4, whose die, outline, pin edges and chain order the rebuilt base keeps; they are not yet printed again from clean build 2.
 
 Hand-off views
 --------------
@@ -752,4 +752,4 @@ What rests on estimates
 - The stores and tables have a typical view only. Their timing at SS and FF is the typical view with 10% derate on each side, so every timing model and slack that crosses them is an estimate.
 - Every power and IR figure in this note is an estimate, for the reason above: the macros' power is their typical-only Liberty's.
 - The stores and tables have no layout, so DRC and LVS do not cover them and the chip's merge must supply them.
-- The ECO revision's layout, views and pin map above come from its build on top back end 4 (top ECO revision 2); its build on the rebuilt base is not done at this commit, and ``make handoff`` has not been run for it.
+- The ECO pin map above comes from the revision's build on top back end 4 (top ECO revision 2); top ECO revision 3 moved the same pins by the same script on the same die. ``make handoff`` has not been run on either revision's final layout at this commit.

@@ -226,3 +226,23 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 5,276 (54.0%)
      - release_1.rst
+   * - clean build 2 (top back end 5, top sign-off 5)
+     - pse_top
+     - make signoff in the clone, top from its tree; post-route ECO finished by hand (route from the guides, 2 LVT swaps); whole sign-off run, recorded: SIGNOFF PASS
+     - +6.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 35,773 placed cells (73.5%)
+     - clean_build_2.rst
+   * - top ECO revision 3, sign-off
+     - pse_top
+     - I/O ECO revision on clean build 2's routed top, routes from the guides, 3 LVT swaps; whole sign-off run, recorded: SIGNOFF PASS
+     - +5.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 37,309 placed cells (73.8%); 6.84% of the top changed
+     - top_eco_rev_3.rst

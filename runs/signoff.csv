@@ -27,16 +27,37 @@ pse_top,bench_unsteered_combine_gbps,321.99
 pse_top,bench_workload_end_ns,8838.82
 pse_top,bench_workload_start_ns,8538.94
 pse_top,bench_workload_window_cycles,256
-pse_top,cell_area_um2,5508.66
+pse_top,cell_area_um2,5492.23
 pse_top,core_area_um2,82122
 pse_top,die_area_um2,83233.4
 pse_top,excepted_endpoints,32
 pse_top,exceptions,7
-pse_top,hold_slack_ns,0.007315
+pse_top,hold_slack_ns,0.002043
 pse_top,max_delays_ns,1
 pse_top,period_ns,1.1765
-pse_top,power_mw,182.937
-pse_top,setup_slack_ns,0.005318
+pse_top,power_mw,182.894
+pse_top,setup_slack_ns,0.006769
 pse_top,synth_cells,27107
 pse_top,timed_endpoints,31481
-pse_top,wire_length_um,470708
+pse_top,wire_length_um,469862
+pse_top_eco,bench_combine_gbps,435.19
+pse_top_eco,bench_cycles,7877
+pse_top_eco,bench_idle_end_ns,10782.7
+pse_top_eco,bench_idle_start_ns,8682.41
+pse_top_eco,bench_unsteered_combine_gbps,321.99
+pse_top_eco,bench_workload_end_ns,8838.82
+pse_top_eco,bench_workload_start_ns,8538.94
+pse_top_eco,bench_workload_window_cycles,256
+pse_top_eco,cell_area_um2,5717.55
+pse_top_eco,core_area_um2,82122
+pse_top_eco,die_area_um2,83233.4
+pse_top_eco,excepted_endpoints,32
+pse_top_eco,exceptions,7
+pse_top_eco,hold_slack_ns,0.005041
+pse_top_eco,max_delays_ns,1
+pse_top_eco,period_ns,1.1765
+pse_top_eco,power_mw,186.076
+pse_top_eco,setup_slack_ns,0.005643
+pse_top_eco,synth_cells,27107
+pse_top_eco,timed_endpoints,31481
+pse_top_eco,wire_length_um,608876

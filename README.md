@@ -2,27 +2,26 @@
 
 Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It computes inclusive scans (FP32 add, INT32 add, signed min and max) over groups of up to 256 ranks by recursive doubling. Four identical hardened slices (`pse_slice`, M1-M5) sit under a top (`pse_top`, M1-M7) with dispatch, the descriptor and route tables and an AXI4-Lite slave. It is built in ASAP7 at 850 MHz, synthesized with OpenROAD-flow-scripts and laid out by our own OpenROAD Tcl stages. It comes in two revisions: the base, with 530-ps fabric budgets, and the I/O ECO revision, with 645-ps fabric budgets and the egress bus on the east half of the south edge.
 
-![pse_top layout, top back end 4](runs/pse_top.png)
+![pse_top layout, clean build 2](runs/pse_top.png)
 
-*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from top back end 4. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision on that base (top ECO revision 2, egress bus on the south edge) is in runs/pse_top_eco.png, and the slice in runs/pse_slice.png.*
+*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: not signed off.** Release 1.0 covers the slice only. At this commit:
-
-- `pse_slice` gives SIGNOFF PASS, and SIGNOFF PASS with `--release` (slice release 1): rebuilt from an empty build folder by `make signoff` in a fresh clone (clean build 1), with every figure equal to slice back end 4.
-- The base top is being rebuilt by `make signoff` in that clone (clean build 2, flow of the commits up to defe496): the tree, global route and detailed route passed, with 0 router violations, and the post-route ECO's timing rounds ran; its incremental detailed route stopped three times on DRT-1231 (a pin without access point, each time a new pin on a net that no round had touched), so the top is being routed again from the guides, and its GDS and sign-off run are not done yet. The last whole sign-off run of the top (top sign-off 4, commit 991abe7) missed static IR drop (1.547% of 1.5%) and port skew (75.9 ps of 58.8 ps); the grid and tree changes for both (commits 0d7f553 and 201ef5c) are in this build, and sign-off's own drop script on the old layout with only the new grid read 0.80%.
-- The ECO revision was built and signed off whole once on the old base (top ECO revision 2): equivalence with the frozen RTL, frozen tree and pins, DRC, LVS, bench, mutants and gate simulation passed, 5.99% of the top's instances changed (limit 12%); it failed on the old base's IR drop and port skew, on one hold endpoint (-0.09 ps at FF, fixed in commit a4d91f7), a stale pending row and its first record. Its build on the new base (top ECO revision 3) is at the same route as the base's.
+**Status: both revisions pass sign-off; release 1.0 is not complete.** The sign-off command gives SIGNOFF PASS at all three levels on the layouts of this flow: `pse_slice` (slice release 1, also with `--release`), the base `pse_top` (clean build 2) and the ECO revision `pse_top_eco` (top ECO revision 3), each whole and recorded in runs/signoff.csv. The builds were not one untouched `make signoff`: the slice came from a `make signoff` in a fresh clone with an empty build folder (clean build 1); the top was rebuilt in the same clone from its tree after a fix; and the last steps of both tops' post-route ECO (a route from the guides after the router stopped on DRT-1231, and a swap of two or three drivers to LVT for slew) were run by hand with the scripts that the flow now runs (commits defe496 and 442bf62). The release runs of the two tops and the hand-off views were not finished at this commit.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
 - the bench (12 runs), coverage, mutants and the proofs of the two mutants that survive the top's draw (`make formal`), in CI;
-- the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal) and its release run, from a clean build;
-- the ECO revision's scripts (eco/), its sign-off configuration with a frozen table (signoff/pse_top_eco.toml), our instance count (checks/eco_changes.tcl, seen to fail on a bad top) and `make check-eco`; `make signoff` builds and signs off both revisions.
+- the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
+- the base top: GDS and SIGNOFF PASS, with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead);
+- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added;
+- our scripts on both revisions where they had ended at this commit: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF) and the ECO instance count;
 
-Open (no row in `signoff/pending` stands for them, since no sign-off run of the new top has ended):
-- the base top's and the ECO revision's GDS and sign-off on this flow, with our own scripts on both (flat timing, flat tree, channels, SLVT share, scan, idle power, instance count);
-- the top's release;
-- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,962 placed cells (top back end 4) against the statement's "about 114,000";
-- the hand-off views (`make handoff`) have not been built from the new layouts.
+Open:
+- the release runs (`--release`) of pse_top and pse_top_eco, and release 1.0 as a whole;
+- our idle-power ratio, flat timing and scan-shift scripts on both revisions, and the placed-cell count script, which had not ended at this commit;
+- one untouched `make signoff` from a fresh clone of this commit; the flow now carries every step that was run by hand;
+- the hand-off views (`make handoff`) from these layouts, and the integration note's tables, which still give top back end 4's pins, clocks and chains (the ECO pin map is from the rehearsal on top back end 4, on the same die);
+- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
 ## Targets and measured results
 
@@ -30,23 +29,26 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 | target | limit | base revision | ECO revision | run | commit |
 |---|---|---|---|---|---|
-| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF, func and shift; top: setup +5.3 ps, hold +7.3 ps at FF (old base) | setup +6.1 ps at SS, hold -0.09 ps at FF (one endpoint, old base) | slice release 1; top sign-off 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
-| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met in both modes | met but for the hold endpoint above | top sign-off 4; top ECO revision 2 | 991abe7; 69835e4 |
-| flat timing | both levels, both modes, SS and FF | setup +5.3 ps at SS, hold +6.3 ps at SS and +7.3 ps at FF (old base) | not run | top sign-off 4 | 991abe7 |
-| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s (bench on the revision) | slice release 1; top ECO revision 2 | a4d91f7; 69835e4 |
-| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | slice release 1 | a4d91f7 |
-| top channels | at most 12 um | 11.664 and 10.776 um | the base's outline | top back end 4 | 991abe7 |
-| SLVT share | at most 35% of cells | engine 11.1% (slice 13.8%, top 0%) | not run | top back end 4 | 991abe7 |
-| insertion delay, skew | 600 ps on clk, 715 ps on axi_clk; 100 ps | flat at SS: 559.1 ps, 670.5 ps; skew 110.8 ps at SS (not met, old base), 60.3 ps at FF | frozen tree (frozen check passed) | top sign-off 4; top ECO revision 2 | 991abe7; 69835e4 |
-| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 75.9 ps at SS (not met, old base) | 76.6 ps (old base) | slice release 1; top sign-off 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
-| static IR drop | 1.5% | slice 1.49% (est.); top 1.547% at VSS (est., not met, old base), 0.80% with the new grid on the old layout (est., sign-off's script, not a sign-off run) | 1.547% (est., old base) | slice release 1; top sign-off 4; IR grid experiment (runs/clean_build_1.rst); top ECO revision 2 | a4d91f7; 991abe7; 0d7f553; 69835e4 |
-| idle power | at most 15% of full load | 2.7% (est., engine, old base) | not run | top sign-off 4 | 991abe7 |
-| ECO instances changed | at most 12% of the top, 5% of a slice | | 5.99% of the top, 0% of the slice, no flop added | top ECO revision 2 | 69835e4 |
-| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on 177 of 884 windows, clean (old base) | 0 judged markers on 177 of 884 windows, clean | slice release 1; top sign-off 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
-| equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | slice release 1; top sign-off 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
-| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | slice release 1; top sign-off 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | as the base | slice release 1; top sign-off 4; formal 1 | a4d91f7; 991abe7; a86b44d |
-| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,994 top, 184,962 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,386 placed in the top (old base), 1,566 added | slice release 1; top back end 4; top ECO revision 2 | a4d91f7; 991abe7; 69835e4 |
+| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS (29 checks) | PASS (30 checks, frozen included) | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62; 442bf62 |
+| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62; 442bf62 |
+| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 2; top ECO revision 3 | 442bf62 |
+| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | slice release 1; top ECO revision 3 | a4d91f7; 442bf62 |
+| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | slice release 1; clean build 2 (checks/slice_outline.tcl) | a4d91f7 |
+| top channels | at most 12 um | 11.664 and 10.776 um | 11.664 and 10.776 um | clean build 2; top ECO revision 3 | 442bf62 |
+| SLVT share | at most 35% of cells | engine 11.1% (slice 13.8%, top 0%) | engine 11.0% | clean build 2; top ECO revision 3 | 442bf62 |
+| insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 583.5 ps on clk, 675.7 ps on axi_clk; skew 98.4 ps on clk; at FF 64.3 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 2; top ECO revision 3 | 442bf62 |
+| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 32.0 ps | 32.0 ps | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| flat timing | both levels, both modes, SS and FF | not finished at this commit | not finished at this commit | clean build 2; top ECO revision 3 | 442bf62 |
+| idle power | at most 15% of full load | not finished at this commit (2.7% on top back end 4, est.) | not finished at this commit | clean build 2; top ECO revision 3 | 442bf62 |
+| power | | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 2; top ECO revision 3 | 442bf62 |
+| ECO instances changed | at most 12% of the top, 5% of a slice | | 6.84% of the top (1,905 added, 1,041 moved, 13 resized), 0% of the slice, no flop added | top ECO revision 3 | 442bf62 |
+| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on the command's draw of windows, clean | 0 judged markers, clean | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | slice release 1; clean build 2; formal 1 | a4d91f7; 442bf62; a86b44d |
+| scan | every scan flop on one chain; patterns shift through | not finished at this commit (all ten chains passed on top back end 4) | not finished at this commit | clean build 2; top ECO revision 3 | 442bf62 |
+| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,773 top, 184,741 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,309 top, 186,277 in the engine | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
 
 ## Building each revision
 
