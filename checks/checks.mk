@@ -44,9 +44,11 @@ check-vt:
 
 check-clock-tree: $(addprefix check-clock-tree-,$(CHECK_SCENES))
 
+# The power runs go under CHECK_BUILD, so that the base's and the ECO
+# revision's checks can run side by side.
 TOP_CONFIG ?= signoff/pse_top.toml
 check-idle-power:
-	$(call check_run,idle_power,,python3 checks/idle_power.py -j $(CHECK_THREADS) --top-config $(TOP_CONFIG))
+	$(call check_run,idle_power,,python3 checks/idle_power.py -j $(CHECK_THREADS) --top-config $(TOP_CONFIG) --out $(CHECK_BUILD)/power)
 
 # FLAT TIMING
 # One sta session for each mode and corner.
