@@ -96,4 +96,4 @@ Sign-off
 
 Our scripts on this build (make check-targets check-scan check-flat, in the clone): the slice outline (54.0%, 1:1.287), the channels (11.664 and 10.776 um), the SLVT share (engine 11.1%) and the flat clock tree passed (at SS 583.5 ps on clk and 675.7 ps on axi_clk, skew 98.4 ps on clk and 3.7 ps on axi_clk; at FF skew 64.3 ps; the shift mode the same); the idle-power ratio, the placed-cell count, the scan shift and flat timing had not ended at this commit.
 
-Later results of our scripts, before the last commit: the scan shift passed on all ten chains (31,043 scan flops, each on one chain, every pattern through with no unknown bit); flat timing func at SS passed (setup +6.8 ps, hold +27.8 ps, boundary +32.2 ps setup and +37.5 ps hold); the idle-power ratio is 2.7% (est.; standard cells idle 2.739 mW over 101.5 mW on the workload), read with ``checks/idle_power.py --reuse`` because the base's and the revision's power runs, side by side, emptied one slice folder each. Not ended at the last commit: the other flat timing scenes and the placed-cell count.
+Later results of our scripts, before the last commit: the scan shift passed on all ten chains (31,043 scan flops, each on one chain, every pattern through with no unknown bit); flat timing func at SS passed (setup +6.8 ps, hold +27.8 ps, boundary +32.2 ps setup and +37.5 ps hold); the idle-power ratio is 2.7% (est.; standard cells idle 2.739 mW over 101.5 mW on the workload), read with ``checks/idle_power.py --reuse`` because the base's and the revision's power runs, side by side, emptied one slice folder each. Flat timing then passed in all four scenes (func at FF hold +6.7 ps, boundary hold +16.5 ps; shift at SS hold +28.4 ps; shift at FF hold +6.4 ps). Not ended at the last commit: the placed-cell count.

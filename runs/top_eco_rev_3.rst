@@ -54,4 +54,4 @@ Figures: setup +5.6 ps at SS and hold +5.0 ps at FF at the 645-ps fabric budgets
 
 Our other scripts on the revision (make check-eco, in the clone): the channels, the SLVT share (engine 11.0%) and the flat clock tree passed (at SS 583.0 ps on clk and 677.1 ps on axi_clk, skew 96.7 ps on clk; at FF skew 62.8 ps in the shift mode); the idle-power ratio, the placed-cell count, flat timing at 645 ps and the scan shift had not ended at this commit.
 
-Later results of our scripts, before the last commit: flat timing at 645 ps passed func at SS (setup +10.8 ps, hold +26.7 ps), func at FF (hold +5.0 ps, boundary hold +9.0 ps) and shift at SS; the idle-power ratio is 2.6% (est.; 2.752 mW over 104.7 mW), read with ``--reuse`` as for the base. Not ended at the last commit: flat timing shift at FF, the placed-cell count and the scan shift through the revision's chains.
+Later results of our scripts, before the last commit: flat timing at 645 ps passed func at SS (setup +10.8 ps, hold +26.7 ps), func at FF (hold +5.0 ps, boundary hold +9.0 ps) and shift at SS; the idle-power ratio is 2.6% (est.; 2.752 mW over 104.7 mW), read with ``--reuse`` as for the base. Flat timing shift at FF then passed (hold +7.3 ps), and the scan shift passed through the revision's chains (31,043 scan flops, each on one chain, every pattern through). Not ended at the last commit: the placed-cell count.

@@ -14,11 +14,11 @@ Closed:
 - the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
 - the base top: GDS and SIGNOFF PASS, with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead);
 - the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added;
-- our scripts on both revisions where they had ended at this commit: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio, the ECO instance count, the base's scan shift and the flat timing scenes named in the table;
+- our scripts on both revisions where they had ended at this commit: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio, the ECO instance count, flat timing in all four scenes and the scan shift on both revisions;
 
 Open:
 - the release runs (`--release`) of pse_top and pse_top_eco, and release 1.0 as a whole;
-- the flat timing scenes and the ECO revision's scan shift and placed-cell count that had not ended at this commit; the idle-power figures come from `checks/idle_power.py --reuse` on the six power runs, because the base's and the revision's checks, run side by side, each emptied a slice power folder that the other was writing (checks.mk now puts each check's power runs under its own CHECK_BUILD);
+- the placed-cell count script, which had not ended at this commit; the idle-power figures come from `checks/idle_power.py --reuse` on the six power runs, because the base's and the revision's checks, run side by side, each emptied a slice power folder that the other was writing (checks.mk now puts each check's power runs under its own CHECK_BUILD);
 - one untouched `make signoff` from a fresh clone of this commit; the flow now carries every step that was run by hand;
 - the hand-off views (`make handoff`) from these layouts, and the integration note's tables, which still give top back end 4's pins, clocks and chains (the ECO pin map is from the rehearsal on top back end 4, on the same die);
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
@@ -39,7 +39,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 | insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 583.5 ps on clk, 675.7 ps on axi_clk; skew 98.4 ps on clk; at FF 64.3 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 2; top ECO revision 3 | 442bf62 |
 | port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 32.0 ps | 32.0 ps | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
 | static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| flat timing | both levels, both modes, SS and FF | func at SS: setup +6.8 ps, hold +27.8 ps, across the slice boundary +32.2 ps setup and +37.5 ps hold; the other three scenes had not ended | at 645 ps: func at SS setup +10.8 ps, hold +26.7 ps; func at FF hold +5.0 ps (boundary +9.0 ps); shift at SS pass; shift at FF had not ended | clean build 2; top ECO revision 3 | 442bf62 |
+| flat timing | both levels, both modes, SS and FF | all four scenes pass: setup +6.8 ps at SS, hold +27.8 ps at SS and +6.4 ps at FF (shift), across the slice boundary hold +16.5 ps at FF | all four scenes pass at 645 ps: setup +10.8 ps at SS, hold +5.0 ps at FF, boundary hold +9.0 ps at FF |
 | idle power | at most 15% of full load | 2.7%: standard cells idle 2.739 mW over 101.5 mW on the workload, engine (est.) | 2.6%: 2.752 mW over 104.7 mW (est.) | clean build 2; top ECO revision 3 | 442bf62 |
 | power | | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 2; top ECO revision 3 | 442bf62 |
 | ECO instances changed | at most 12% of the top, 5% of a slice | | 6.84% of the top (1,905 added, 1,041 moved, 13 resized), 0% of the slice, no flop added | top ECO revision 3 | 442bf62 |
@@ -47,7 +47,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 | equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
 | coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | slice release 1; clean build 2; formal 1 | a4d91f7; 442bf62; a86b44d |
-| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,043 scan flops each on one chain, every pattern through with no unknown bit | had not ended | clean build 2; top ECO revision 3 | 442bf62 |
+| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,043 scan flops each on one chain, every pattern through with no unknown bit | the same, through the revision's chains |
 | cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,773 top, 184,741 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,309 top, 186,277 in the engine | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
 
 ## Building each revision
