@@ -1,7 +1,7 @@
 Actinolite-PSE integration
 ==========================
 
-The chip takes the engine as one hard block, ``pse_top``, with metal up to M7. It holds the four ``pse_slice`` instances (M1-M5), the descriptor and route tables and the top's own logic, and it is 251.86 x 330.48 um in the layout of top back end 4. This note gives what chip integration needs from each revision of the block. Ports, formats and registers are in the interface note, and the budgets are derived in the plan.
+The chip takes the engine as one hard block, ``pse_top``, with metal up to M7. It holds the four ``pse_slice`` instances (M1-M5), the descriptor and route tables and the top's own logic, and it is 251.86 x 330.48 um in the layout of clean build 2 and of its ECO revision. This note gives what chip integration needs from each revision of the block. Ports, formats and registers are in the interface note, and the budgets are derived in the plan.
 
 Revisions
 ---------
@@ -22,7 +22,7 @@ Revisions
      - Fabric budgets rise from 530 to 645 ps, and the egress bus moves to the east half of the south edge (Actinolite-PSE plan, Budgets and Levels and floorplan).
      - Signed off: SIGNOFF PASS at pse_top_eco, with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the frozen RTL. Setup +5.6 ps at SS, hold +5.0 ps at FF, static IR drop 0.86% (est.), port skew 32.0 ps. The slice is the base's.
 
-In both sign-off runs every port budget is met as it is timed. The pin, clock and scan chain tables below were printed from top back end 4, whose die, outline, pin edges and chain order the rebuilt base keeps; they are not yet printed again from clean build 2.
+In both sign-off runs every port budget is met as it is timed. The pin and scan chain tables below were printed again by ``flow/integration_tables.tcl`` from the final databases of clean build 2 (base) and top ECO revision 3 (ECO pin map); they came out identical to the tables printed earlier from top back end 4.
 
 Hand-off views
 --------------
@@ -68,7 +68,7 @@ The top's model carries no arcs for the AXI ports. ``write_timing_model`` relate
 Pins
 ----
 
-The table gives the pins of the base revision as ``flow/integration_tables.tcl`` reads them from the final database of top back end 4. Each row is a run of pins of one port or bus along one edge, with its first and last pin position measured from the south end (west and east edges) or the west end (south and north edges). Fabric port 0 is at the north end of the west and east edges. clk enters the north edge above the channel between the slice columns, so that the clock trunk runs straight down to the root gates.
+The table gives the pins of the base revision as ``flow/integration_tables.tcl`` reads them from the final database of clean build 2. Each row is a run of pins of one port or bus along one edge, with its first and last pin position measured from the south end (west and east edges) or the west end (south and north edges). Fabric port 0 is at the north end of the west and east edges. clk enters the north edge above the channel between the slice columns, so that the clock trunk runs straight down to the root gates.
 
 .. list-table:: Pins of pse_top (251.86 x 330.48 um)
    :header-rows: 1
@@ -438,7 +438,7 @@ The table is printed again from every new layout. Since top back end 3 the slice
 ECO pin map
 ~~~~~~~~~~~
 
-The ECO revision moves the egress bus to the east half of the south edge; every other pin stays where the base has it. The crossbar faces the south edge and reads the ports 3, 2, 1, 0 from west to east, as it read them on the east edge from south to north. Each port keeps its valid, its flit bits in ascending order and its credit together, all on M5 at the south edge, 0.024 um wide, on the M5 tracks, with neighbours 0.192 or 0.240 um apart. ``flow/integration_tables.tcl`` printed the rows below from the ECO revision's final database on top back end 4 (top ECO revision 2); the rebuilt base keeps the same die and outline, and the table is printed again from its revision once that is built (``TOP_DB=build/pse_top_eco/pse_top/final.odb``).
+The ECO revision moves the egress bus to the east half of the south edge; every other pin stays where the base has it. The crossbar faces the south edge and reads the ports 3, 2, 1, 0 from west to east, as it read them on the east edge from south to north. Each port keeps its valid, its flit bits in ascending order and its credit together, all on M5 at the south edge, 0.024 um wide, on the M5 tracks, with neighbours 0.192 or 0.240 um apart. ``flow/integration_tables.tcl`` printed the rows below from the ECO revision's final database (top ECO revision 3, ``TOP_DB=build/pse_top_eco/pse_top/final.odb``). Its other pins and its scan chains print as the base's.
 
 .. list-table:: Egress pins of the ECO revision (south edge, from the west end)
    :header-rows: 1
@@ -551,26 +551,33 @@ Clocks
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with derates of 0.95 and 1.05 on all delays. The two clocks come from one source with a fixed phase, so the crossings between clk and axi_clk are timed as synchronous paths. axi_clk_out has no edges while both resets are asserted, because the divider is held then (see Resets).
 
-Top sign-off 4 and our flat scripts on its netlists measured:
+The sign-off runs (port skew) and our flat clock-tree script (``make check-clock-tree`` on both levels' netlists and parasitics) measured:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - measured
+     - base (clean build 2)
+     - ECO (top ECO revision 3)
      - limit
    * - insertion delay of clk at SS
-     - 559.1 ps
+     - 583.5 ps
+     - 583.0 ps
      - 600 ps
    * - insertion delay of axi_clk at SS
-     - 670.5 ps
+     - 675.7 ps
+     - 677.1 ps
      - 715 ps
    * - skew over every register of both levels
-     - 110.8 ps at SS (not met), 60.3 ps at FF
+     - 98.4 ps at SS, 64.3 ps at FF
+     - 96.7 ps at SS, 62.8 ps at FF
      - 100 ps
    * - port skew on clk at SS
-     - 75.9 ps (not met)
+     - 32.0 ps
+     - 32.0 ps
      - 58.8 ps
+
+The ECO revision keeps the base's tree. The skew at SS stands within 2 ps of its limit in both revisions.
 
 Resets
 ------
@@ -598,7 +605,7 @@ The divider is held while both resets are asserted, so the AXI slave and master 
 Port budgets
 ------------
 
-A budget is the outside share of a path. For an input it is the latest arrival at the pin after the reference edge, and for an output it is the time that the chip needs after the pin, setup included. Fabric budgets are counted from the mean clock arrival at the port registers and AXI budgets from the edge of axi_clk_out at its pin. The minimum delay is 0 ps on every port, which leaves hold at the ports to the block. The base revision misses it on fabric inputs, as stated under Revisions.
+A budget is the outside share of a path. For an input it is the latest arrival at the pin after the reference edge, and for an output it is the time that the chip needs after the pin, setup included. Fabric budgets are counted from the mean clock arrival at the port registers and AXI budgets from the edge of axi_clk_out at its pin. The minimum delay is 0 ps on every port, which leaves hold at the ports to the block. Both revisions meet it (hold at FF +2.0 ps in the base and +5.0 ps in the ECO revision).
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +650,7 @@ Test mode and scan
 
 In the shift mode (test_mode = 1, scan_en = 1) scan_clk enters on clk at 5 ns, the divider is bypassed and every clock gate is open. test_mode is static. The top has eight chains from ``scan_in[c]`` to ``scan_out[c]``. Each runs from the port through chain c / 4 of slice c mod 4 and then through a segment of the top's flops to ``scan_out[c]``, so the slices' scan inputs are joined as in the RTL. After the clock tree, each chain is linked again leaf by leaf, so neighbours in a chain share a clock leaf.
 
-The table below was traced from scan_out back to scan_in over buffers, inverters and scan flops in the final databases of top back end 4 and slice back end 4.
+The table below was traced from scan_out back to scan_in over buffers, inverters and scan flops in the final databases of clean build 2 and clean build 1 (slice).
 
 .. list-table:: Scan chains of pse_top
    :header-rows: 1
@@ -703,7 +710,7 @@ The table below was traced from scan_out back to scan_in over buffers, inverters
      - after the slice
      - 3876
 
-Because the kit's scan flops invert, a pattern arrives inverted at scan_out when the chain has an odd number of flops (Actinolite-PSE interface, Test mode). On top back end 4 our scan-shift simulation found every one of the 31,043 scan flops on exactly one chain, and each pattern arrived after 3,876 to 3,881 edges with no unknown bit.
+Because the kit's scan flops invert, a pattern arrives inverted at scan_out when the chain has an odd number of flops (Actinolite-PSE interface, Test mode). On clean build 2, and again on top ECO revision 3, our scan-shift simulation (``make check-scan``) found every one of the 31,043 scan flops on exactly one chain, and each pattern arrived after 3,876 to 3,881 edges with no unknown bit.
 
 Power and IR drop
 -----------------
@@ -718,33 +725,41 @@ Every figure below was measured by the sign-off command or our scripts in the na
      - limit
      - run
    * - slice power on the workload
-     - 37.97 mW (est.)
+     - 37.97 mW (est.), of it 18.99 mW in the four stores
      -
-     - slice sign-off 4
-   * - of it in the slice's four stores
-     - 18.99 mW of 38.27 mW (est.)
+     - clean build 1 (slice)
+   * - top power on the workload, base
+     - 182.9 mW (est.), of it 157.3 mW in the four slices and the tables
      -
-     - slice sign-off 2
-   * - top power on the workload
-     - 182.9 mW (est.)
+     - clean build 2
+   * - top power on the workload, ECO revision
+     - 186.1 mW (est.), of it 157.3 mW in the four slices and the tables
      -
-     - top sign-off 4
-   * - engine standard-cell power, workload and idle
-     - 101.5 mW and 2.711 mW, a ratio of 2.7% (est.)
+     - top ECO revision 3
+   * - engine standard-cell power, workload and idle, base
+     - 101.5 mW and 2.739 mW, a ratio of 2.7% (est.)
      - 15%
-     - top sign-off 4
+     - clean build 2 (``make check-idle-power``)
+   * - engine standard-cell power, workload and idle, ECO revision
+     - 104.7 mW and 2.752 mW, a ratio of 2.6% (est.)
+     - 15%
+     - top ECO revision 3 (``make check-eco``)
    * - static IR drop in the slice
      - 1.49% (est.)
      - 1.5%
-     - slice sign-off 4
-   * - static IR drop in the top
-     - VDD 1.45%, VSS 1.547% (est., not met)
+     - clean build 1 (slice)
+   * - static IR drop in the top, base
+     - 0.78% (est.)
      - 1.5%
-     - top sign-off 4
+     - clean build 2
+   * - static IR drop in the top, ECO revision
+     - 0.86% (est.)
+     - 1.5%
+     - top ECO revision 3
 
-The records do not break the top's 182.9 mW down, so the share of the slices and tables in it is not known. The engine's idle ratio sums the top and four times the slice's power measured on ``u_slice0`` in the top's bench, without the macros.
+The top's run counts each slice as one block at the 37.97 mW of the slice's own run, so its macro share (157.3 mW) holds the four slices (151.9 mW) and the top's tables together; the top's own standard cells take 25.6 mW (base) and 28.8 mW (ECO revision) in the idle-power script's workload runs. The engine's idle ratio sums the top and four times the slice's power measured on ``u_slice0`` in the top's bench, without the macros.
 
-The IR analysis draws each instance's current from the power check of the same sign-off run, macros included, so the stores and tables count at the power that their typical-only Liberty gives on the workload. In the slice's run (slice sign-off 5) that is 3.92 mW for the arrival store and 5.02 to 5.03 mW for each of the three running-partial banks, 18.99 mW of the slice's 37.97 mW; at the top each slice counts as one instance of 37.97 mW. The locked limits also list an assumed power for each macro (Actinolite-PSE plan, Budgets): 1.5 mW for fakeram_256x128 and 0.3 mW for fakeregfile_32x46, well under what Liberty gives, so the drop figures are not at the assumed power but at Liberty's.
+The IR analysis draws each instance's current from the power check of the same sign-off run, macros included, so the stores and tables count at the power that their typical-only Liberty gives on the workload. In the slice's run (clean build 1) that is 3.92 mW for the arrival store and 5.02 to 5.03 mW for each of the three running-partial banks, 18.99 mW of the slice's 37.97 mW; at the top each slice counts as one instance of 37.97 mW. The locked limits also list an assumed power for each macro (Actinolite-PSE plan, Budgets): 1.5 mW for fakeram_256x128 and 0.3 mW for fakeregfile_32x46, well under what Liberty gives, so the drop figures are not at the assumed power but at Liberty's.
 
 What rests on estimates
 -----------------------
@@ -752,4 +767,4 @@ What rests on estimates
 - The stores and tables have a typical view only. Their timing at SS and FF is the typical view with 10% derate on each side, so every timing model and slack that crosses them is an estimate.
 - Every power and IR figure in this note is an estimate, for the reason above: the macros' power is their typical-only Liberty's.
 - The stores and tables have no layout, so DRC and LVS do not cover them and the chip's merge must supply them.
-- The ECO pin map above comes from the revision's build on top back end 4 (top ECO revision 2); top ECO revision 3 moved the same pins by the same script on the same die. ``make handoff`` has not been run on either revision's final layout at this commit.
+- ``make handoff`` was run on the final layouts of clean build 1 (slice), clean build 2 (base top) and top ECO revision 3; it wrote every view listed under Hand-off views. The views themselves were not timed again against the layouts here.

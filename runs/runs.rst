@@ -246,3 +246,33 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 37,309 placed cells (73.8%); 6.84% of the top changed
      - top_eco_rev_3.rst
+   * - top release 1
+     - pse_top
+     - signoff run --release on clean build 2's layout: SIGNOFF PASS
+     - +6.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 35,773 placed cells (73.5%)
+     - release_1.rst
+   * - top ECO release 1
+     - pse_top
+     - signoff run --release on top ECO revision 3's layout (pse_top_eco): SIGNOFF PASS
+     - +5.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 37,309 placed cells (73.8%)
+     - release_1.rst
+   * - hand-off 1
+     - both
+     - make handoff on clean builds 1 and 2 and top ECO revision 3: every view written
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_1.rst
