@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: both revisions pass sign-off; release 1.0 is not complete.** The sign-off command gives SIGNOFF PASS at all three levels on the layouts of this flow: `pse_slice` (slice release 1, also with `--release`), the base `pse_top` (clean build 2) and the ECO revision `pse_top_eco` (top ECO revision 3), each whole and recorded in runs/signoff.csv. The builds were not one untouched `make signoff`: the slice came from a `make signoff` in a fresh clone with an empty build folder (clean build 1); the top was rebuilt in the same clone from its tree after a fix; and the last steps of both tops' post-route ECO (a route from the guides after the router stopped on DRT-1231, and a swap of two or three drivers to LVT for slew) were run by hand with the scripts that the flow now runs (commits defe496 and 442bf62). The release runs of the two tops and the hand-off views were not finished at this commit.
+**Status: both revisions pass sign-off, and the release runs pass at every level; release 1.0 waits for one untouched `make signoff`.** The sign-off command gives SIGNOFF PASS at all three levels on the layouts of this flow: `pse_slice` (slice release 1, also with `--release`), the base `pse_top` (clean build 2) and the ECO revision `pse_top_eco` (top ECO revision 3), each whole and recorded in runs/signoff.csv. The builds were not one untouched `make signoff`: the slice came from a `make signoff` in a fresh clone with an empty build folder (clean build 1); the top was rebuilt in the same clone from its tree after a fix; and the last steps of both tops' post-route ECO (a route from the guides after the router stopped on DRT-1231, and a swap of two or three drivers to LVT for slew) were run by hand with the scripts that the flow now runs (commits defe496 and 442bf62). The release runs (`--release`) of pse_top and pse_top_eco then passed on these layouts too (runs/release_1.rst), and `make handoff` wrote every view of both revisions (runs/handoff_1.rst).
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
@@ -14,13 +14,13 @@ Closed:
 - the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
 - the base top: GDS and SIGNOFF PASS, with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead);
 - the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added;
-- our scripts on both revisions where they had ended at this commit: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio, the ECO instance count, flat timing in all four scenes and the scan shift on both revisions;
+- our scripts on both revisions: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio, the ECO instance count, flat timing in all four scenes, the scan shift and the placed-cell count;
+- the release runs of all three levels (slice release 1, top release 1, top ECO release 1), on the layouts named above;
+- the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 and top ECO revision 3;
 
 Open:
-- the release runs (`--release`) of pse_top and pse_top_eco, and release 1.0 as a whole;
-- the placed-cell count script, which had not ended at this commit; the idle-power figures come from `checks/idle_power.py --reuse` on the six power runs, because the base's and the revision's checks, run side by side, each emptied a slice power folder that the other was writing (checks.mk now puts each check's power runs under its own CHECK_BUILD);
-- one untouched `make signoff` from a fresh clone of this commit; the flow now carries every step that was run by hand;
-- the hand-off views (`make handoff`) from these layouts, and the integration note's tables, which still give top back end 4's pins, clocks and chains (the ECO pin map is from the rehearsal on top back end 4, on the same die);
+- the idle-power figures come from `checks/idle_power.py --reuse` on the six power runs, because the base's and the revision's checks, run side by side, each emptied a slice power folder that the other was writing (checks.mk now puts each check's power runs under its own CHECK_BUILD); they were not yet measured in one pass;
+- one untouched `make signoff` from a fresh clone: the flow now carries every step that was run by hand, and such a run had not ended at this commit; release 1.0 is marked only once it has;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
 ## Targets and measured results
@@ -29,7 +29,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 | target | limit | base revision | ECO revision | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS (29 checks) | PASS (30 checks, frozen included) | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62; 442bf62 |
+| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | slice release 1; clean build 2, top release 1; top ECO revision 3, top ECO release 1 | a4d91f7; 442bf62 (layouts), deb309d (release runs) |
 | core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62; 442bf62 |
 | fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 2; top ECO revision 3 | 442bf62 |
 | throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | slice release 1; top ECO revision 3 | a4d91f7; 442bf62 |
