@@ -276,3 +276,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      -
      -
      - handoff_1.rst
+   * - clean build 3
+     - both
+     - one untouched make signoff from a fresh clone of deb309d: SIGNOFF PASS at pse_slice and pse_top, layouts byte for byte those of clean builds 1 and 2; our base scripts pass
+     - +6.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 35,773 placed cells (73.5%)
+     - clean_build_3.rst

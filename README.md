@@ -6,53 +6,52 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: both revisions pass sign-off, and the release runs pass at every level; release 1.0 waits for one untouched `make signoff`.** The sign-off command gives SIGNOFF PASS at all three levels on the layouts of this flow: `pse_slice` (slice release 1, also with `--release`), the base `pse_top` (clean build 2) and the ECO revision `pse_top_eco` (top ECO revision 3), each whole and recorded in runs/signoff.csv. The builds were not one untouched `make signoff`: the slice came from a `make signoff` in a fresh clone with an empty build folder (clean build 1); the top was rebuilt in the same clone from its tree after a fix; and the last steps of both tops' post-route ECO (a route from the guides after the router stopped on DRT-1231, and a swap of two or three drivers to LVT for slew) were run by hand with the scripts that the flow now runs (commits defe496 and 442bf62). The release runs (`--release`) of pse_top and pse_top_eco then passed on these layouts too (runs/release_1.rst), and `make handoff` wrote every view of both revisions (runs/handoff_1.rst).
+**Status: the base revision is signed off from one untouched `make signoff`; the ECO revision passes sign-off on top ECO revision 3, and its build in that same run had not ended at this commit; release 1.0 is not yet marked.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice and the base top to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice` and `pse_top`. The flow handled the router's two DRT-1231 stops and the slew swap by itself. Its layouts are byte for byte those of clean builds 1 and 2 (the GDS files differ only in their date records), so the release runs (`--release`) of pse_slice and pse_top (runs/release_1.rst) and `make handoff` (runs/handoff_1.rst), made on those builds, read the same databases. Our scripts (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make. The ECO revision `pse_top_eco` passes sign-off, and `--release`, on top ECO revision 3, whose last route had one step run by hand. The same make was still building the revision at this commit.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
 - the bench (12 runs), coverage, mutants and the proofs of the two mutants that survive the top's draw (`make formal`), in CI;
 - the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
-- the base top: GDS and SIGNOFF PASS, with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead);
-- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added;
-- our scripts on both revisions: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio, the ECO instance count, flat timing in all four scenes, the scan shift and the placed-cell count;
-- the release runs of all three levels (slice release 1, top release 1, top ECO release 1), on the layouts named above;
-- the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 and top ECO revision 3;
+- the base top: GDS and SIGNOFF PASS from one untouched `make signoff` (clean build 3), with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead), and its release run;
+- our scripts on the base, on clean build 3: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio (measured in one pass), flat timing in all four scenes, the scan shift and the placed-cell count;
+- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge), on top ECO revision 3: GDS and SIGNOFF PASS, and PASS with `--release`, with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added; our scripts on it (channels, SLVT share, flat clock tree, idle-power ratio, flat timing at 645 ps, scan shift, instance count);
+- the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 (equal to clean build 3) and top ECO revision 3;
 
 Open:
-- the idle-power figures come from `checks/idle_power.py --reuse` on the six power runs, because the base's and the revision's checks, run side by side, each emptied a slice power folder that the other was writing (checks.mk now puts each check's power runs under its own CHECK_BUILD); they were not yet measured in one pass;
-- one untouched `make signoff` from a fresh clone: the flow now carries every step that was run by hand, and such a run had not ended at this commit; release 1.0 is marked only once it has;
+- the ECO revision from the untouched `make signoff` (clean build 3): its build, sign-off and `check-eco` had not ended at this commit. Top ECO revision 3 came from the same scripts on the same routed base, with one step by hand: the net that stopped the base's first route attempt was stripped ahead of the revision's first attempt;
+- release 1.0 as a whole, which waits for the above;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
+Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. Clean build 3 is the untouched `make signoff` at commit deb309d; its layouts are byte for byte those of clean builds 1 and 2 (commits a4d91f7 and 442bf62 made their flows), so the release runs made on those builds stand for it. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
 
 | target | limit | base revision | ECO revision | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | slice release 1; clean build 2, top release 1; top ECO revision 3, top ECO release 1 | a4d91f7; 442bf62 (layouts), deb309d (release runs) |
-| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62; 442bf62 |
-| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 2; top ECO revision 3 | 442bf62 |
-| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | slice release 1; top ECO revision 3 | a4d91f7; 442bf62 |
-| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | slice release 1; clean build 2 (checks/slice_outline.tcl) | a4d91f7 |
-| top channels | at most 12 um | 11.664 and 10.776 um | 11.664 and 10.776 um | clean build 2; top ECO revision 3 | 442bf62 |
-| SLVT share | at most 35% of cells | engine 11.1% (slice 13.8%, top 0%) | engine 11.0% | clean build 2; top ECO revision 3 | 442bf62 |
-| insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 583.5 ps on clk, 675.7 ps on axi_clk; skew 98.4 ps on clk; at FF 64.3 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 2; top ECO revision 3 | 442bf62 |
-| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 32.0 ps | 32.0 ps | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| flat timing | both levels, both modes, SS and FF | all four scenes pass: setup +6.8 ps at SS, hold +27.8 ps at SS and +6.4 ps at FF (shift), across the slice boundary hold +16.5 ps at FF | all four scenes pass at 645 ps: setup +10.8 ps at SS, hold +5.0 ps at FF, boundary hold +9.0 ps at FF |
-| idle power | at most 15% of full load | 2.7%: standard cells idle 2.739 mW over 101.5 mW on the workload, engine (est.) | 2.6%: 2.752 mW over 104.7 mW (est.) | clean build 2; top ECO revision 3 | 442bf62 |
-| power | | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 2; top ECO revision 3 | 442bf62 |
-| ECO instances changed | at most 12% of the top, 5% of a slice | | 6.84% of the top (1,905 added, 1,041 moved, 13 resized), 0% of the slice, no flop added | top ECO revision 3 | 442bf62 |
-| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on the command's draw of windows, clean | 0 judged markers, clean | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | slice release 1; clean build 2; formal 1 | a4d91f7; 442bf62; a86b44d |
-| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,043 scan flops each on one chain, every pattern through with no unknown bit | the same, through the revision's chains |
-| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,773 top, 184,741 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,309 top, 186,277 in the engine | slice release 1; clean build 2; top ECO revision 3 | a4d91f7; 442bf62 |
+| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | clean build 3, slice release 1, top release 1; top ECO revision 3, top ECO release 1 | deb309d (layouts equal to a4d91f7's and 442bf62's builds); 442bf62 (ECO layout), deb309d (release runs) |
+| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | clean build 3 | deb309d |
+| top channels | at most 12 um | 11.664 and 10.776 um | 11.664 and 10.776 um | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| SLVT share | at most 35% of cells | engine 11.1% (slice 13.8%, top 0%) | engine 11.0% | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 583.5 ps on clk, 675.7 ps on axi_clk; skew 98.4 ps on clk; at FF 64.3 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 32.0 ps | 32.0 ps | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| flat timing | both levels, both modes, SS and FF | all four scenes pass: setup +6.8 ps at SS, hold +27.8 ps at SS and +6.4 ps at FF (shift), across the slice boundary hold +16.5 ps at FF | all four scenes pass at 645 ps: setup +10.8 ps at SS, hold +5.0 ps at FF, boundary hold +9.0 ps at FF | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| idle power | at most 15% of full load | 2.7%: standard cells idle 2.739 mW over 101.5 mW on the workload, engine (est.) | 2.6%: 2.752 mW over 104.7 mW (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| power |  | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| ECO instances changed | at most 12% of the top, 5% of a slice |  | 6.84% of the top (1,905 added, 1,041 moved, 13 resized), 0% of the slice, no flop added | top ECO revision 3 | 442bf62 |
+| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on the command's draw of windows, clean | 0 judged markers, clean | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | clean build 3; formal 1 | deb309d; a86b44d (proofs) |
+| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,043 scan flops each on one chain, every pattern through with no unknown bit | the same, through the revision's chains | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,773 top, 184,741 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,309 top, 186,277 in the engine | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
 
 ## Building each revision
 
-- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`). It takes about four hours on 15 cores; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`). In clean build 3 the slice and the base top reached SIGNOFF PASS 4 hours 8 minutes after the start (15 cores, 6 threads a stage), most of the top's time in detailed routing: the router's DRT-1231 stops cost two attempts of about 27 minutes before the route from the guides (40 minutes); the ECO revision, its sign-off and our scripts follow (runs/clean_build_3.rst); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 - `make top-eco-rev` builds only the ECO revision into build/pse_top_eco from build/pse_top/route.odb; `signoff run signoff/pse_top_eco.toml` signs it off; `make check-eco` runs our scripts on it, and `make check-eco-changes` counts the instances that it added or moved against the base.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF for each corner and SDC by mode of the slice and the base top into build/handoff/base/, and of the ECO revision's top into build/handoff/eco/ once it is built. doc/integration.rst says what chip integration needs from each revision.
 
