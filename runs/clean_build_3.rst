@@ -37,7 +37,7 @@ record is not applicable because the run wrote its figures (``--record``); runs/
 Same layouts as clean builds 1 and 2
 ------------------------------------
 
-The run repeats the earlier builds exactly, at 6 threads: the slice's route.odb and final.odb and the top's route.odb, eco_ss_func.odb, eco.odb and final.odb are byte for byte those of clean builds 1 and 2 (md5sum). The GDS files have the same size and differ only in their date records (151 BGNLIB/BGNSTR records in the slice, 206 in the top; every other record equal, compared record by record). The release runs of pse_slice and pse_top (release_1.rst) and ``make handoff`` (handoff_1.rst), made on clean builds 1 and 2, therefore read the same databases as this run's.
+The run repeats the earlier builds exactly, at 6 threads: the slice's route.odb and final.odb and the top's route.odb, eco_ss_func.odb, eco.odb and final.odb are byte for byte those of clean builds 1 and 2 (md5sum). The GDS files have the same size and differ only in their date records (151 BGNLIB/BGNSTR records in the slice, 206 in the top; every other record equal, compared record by record). Every other file that the two sign-off configurations name is equal too: both synthesized netlists and the slice's LEF and three Liberty views. The release runs of pse_slice and pse_top (release_1.rst) and ``make handoff`` (handoff_1.rst), made on clean builds 1 and 2, therefore read the same databases as this run's.
 
 Figures (from this run's report.json, equal to clean builds 1 and 2): slice setup +122.3 ps at SS, hold +8.1 ps at FF, 54.0%, IR 1.49% (est.), 37,242 placed cells; top setup +6.8 ps at SS, hold +2.0 ps at FF (shift; +2.4 ps func), IR 0.78% (est.), port skew 32.0 ps, clock skew 89.0 ps, 35,773 placed cells, 182.9 mW (est.).
 
