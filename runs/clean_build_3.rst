@@ -67,3 +67,26 @@ Our scripts on the base
    PASS shift/FF/hold            worst 6.4 ps, total negative 0.0 ps
 
 The idle-power ratio was measured in one pass here (the six power runs under build/checks_early/power), and equals the figure read with ``--reuse`` on clean build 2. The flat clock skew at SS, 98.4 ps against 100 ps, is the tightest margin of the base.
+
+The ECO revision in the same run
+--------------------------------
+
+``make top-eco-rev`` started from the base's route.odb at 12:25, beside the base's post-route ECO (6 threads each), and ran by itself:
+
+.. code-block:: text
+
+   12:26  egress pins moved, egress repeaters placed (eco/egress.tcl)
+   12:55  egress_routed:   DRT-1231 on u_regs/gen_slice\[0\].drop_header\[19\]$_DFF_P_/D
+   13:26  egress_routed_2: DRT-1231 on u_dispatch/slice_flit\[423\]$_DFF_P_/D
+   14:11  "ECO: the route of the changed nets failed, routing every net from the guides": router violations 0
+   14:15  rounds at FF func, FF shift, SS shift, SS func
+   14:44  eco_routed:   DRT-1231 on the same drop_header[19] pin
+   15:14  eco_routed_2: DRT-1231 on the same slice_flit[423] pin
+   15:58  route from the guides: router violations 0
+   15:59  func at SS: worst slack max 5.64, min 26.67
+          slew: place5320, place5528, place5325 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_L
+   16:00  final.odb and GDS
+
+Its final.odb, eco_ss_func.odb and constraints folder are byte for byte those of top ECO revision 3, and its GDS differs only in its date records (206). Revision 3 had stripped the drop_header[19] net by hand ahead of its first attempt; the router then stopped on other pins, and both runs ended in the same route from the guides. The release run of pse_top_eco on revision 3 (release_1.rst) therefore read this run's database too.
+
+Each top route here stopped twice on DRT-1231 before the route from the guides, always on the same two pins: four attempts of about 28 minutes that lead nowhere in a make signoff (two in the base, two for each of the revision's two routes). The base flow is frozen, so this stays as it is and is listed as a weakness.
