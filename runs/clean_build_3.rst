@@ -89,4 +89,4 @@ The ECO revision in the same run
 
 Its final.odb, eco_ss_func.odb and constraints folder are byte for byte those of top ECO revision 3, and its GDS differs only in its date records (206). Revision 3 had stripped the drop_header[19] net by hand ahead of its first attempt; the router then stopped on other pins, and both runs ended in the same route from the guides. The release run of pse_top_eco on revision 3 (release_1.rst) therefore read this run's database too.
 
-Each top route here stopped twice on DRT-1231 before the route from the guides, always on the same two pins: four attempts of about 28 minutes that lead nowhere in a make signoff (two in the base, two for each of the revision's two routes). The base flow is frozen, so this stays as it is and is listed as a weakness.
+Each top route here stopped twice on DRT-1231 before the route from the guides, always on the same two pins: six attempts of about 28 minutes that lead nowhere in a make signoff (two in the base, two in each of the revision's two routes). The base flow is frozen, so this stays as it is and is listed as a weakness.
