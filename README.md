@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: the base revision is signed off from one untouched `make signoff`; the ECO revision passes sign-off on top ECO revision 3, and its build in that same run had not ended at this commit; release 1.0 is not yet marked.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice and the base top to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice` and `pse_top`. The flow handled the router's two DRT-1231 stops and the slew swap by itself. Its layouts are byte for byte those of clean builds 1 and 2 (the GDS files differ only in their date records), so the release runs (`--release`) of pse_slice and pse_top (runs/release_1.rst) and `make handoff` (runs/handoff_1.rst), made on those builds, read the same databases. Our scripts (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make. The ECO revision `pse_top_eco` passes sign-off, and `--release`, on top ECO revision 3, whose last route had one step run by hand. The same make was still building the revision at this commit.
+**Status: the base revision is signed off from one untouched `make signoff`; the ECO revision passes sign-off on top ECO revision 3, which the same make rebuilt byte for byte, and that make's own sign-off of the revision had not ended at this commit; release 1.0 is not yet marked.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice and the base top to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice` and `pse_top`. The flow handled the router's two DRT-1231 stops and the slew swap by itself. Its layouts are byte for byte those of clean builds 1 and 2 (the GDS files differ only in their date records), so the release runs (`--release`) of pse_slice and pse_top (runs/release_1.rst) and `make handoff` (runs/handoff_1.rst), made on those builds, read the same databases. Our scripts (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make. The ECO revision `pse_top_eco` passes sign-off, and `--release`, on top ECO revision 3. The same make then built the revision by itself, and its final database, GDS (but for date records) and constraints are byte for byte revision 3's.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
@@ -18,7 +18,7 @@ Closed:
 - the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 (equal to clean build 3) and top ECO revision 3;
 
 Open:
-- the ECO revision from the untouched `make signoff` (clean build 3): its build, sign-off and `check-eco` had not ended at this commit. Top ECO revision 3 came from the same scripts on the same routed base, with one step by hand: the net that stopped the base's first route attempt was stripped ahead of the revision's first attempt;
+- the untouched `make signoff`'s own sign-off of the ECO revision and its `check-eco`, which had not ended at this commit (the layout is revision 3's, which passed both);
 - release 1.0 as a whole, which waits for the above;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
