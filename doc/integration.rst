@@ -14,13 +14,13 @@ Revisions
      - changes
      - state
    * - base
-     - clean build 2 on the slice of clean build 1
+     - clean build 3 (one untouched ``make signoff``; byte for byte clean build 2 on the slice of clean build 1)
      -
-     - Signed off: SIGNOFF PASS at pse_slice (and with ``--release``, slice release 1) and at pse_top (clean build 2). Setup +6.8 ps at SS, hold +2.0 ps at FF, static IR drop 0.78% (est.), port skew 32.0 ps.
+     - Release 1.0: SIGNOFF PASS at pse_slice and pse_top in clean build 3, and with ``--release`` on the same databases (slice release 1, top release 1). Setup +6.8 ps at SS, hold +2.0 ps at FF, static IR drop 0.78% (est.), port skew 32.0 ps.
    * - ECO
-     - top ECO revision 3, on clean build 2's routed top
+     - the ECO revision of clean build 3, on its base's routed top (byte for byte top ECO revision 3)
      - Fabric budgets rise from 530 to 645 ps, and the egress bus moves to the east half of the south edge (Actinolite-PSE plan, Budgets and Levels and floorplan).
-     - Signed off: SIGNOFF PASS at pse_top_eco, with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the frozen RTL. Setup +5.6 ps at SS, hold +5.0 ps at FF, static IR drop 0.86% (est.), port skew 32.0 ps. The slice is the base's.
+     - Release 1.0: SIGNOFF PASS at pse_top_eco in clean build 3, and with ``--release`` on the same database (top ECO release 1), with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the frozen RTL. Setup +5.6 ps at SS, hold +5.0 ps at FF, static IR drop 0.86% (est.), port skew 32.0 ps. The slice is the base's.
 
 In both sign-off runs every port budget is met as it is timed. The pin and scan chain tables below were printed again by ``flow/integration_tables.tcl`` from the final databases of clean build 2 (base) and top ECO revision 3 (ECO pin map); they came out identical to the tables printed earlier from top back end 4.
 

@@ -89,4 +89,19 @@ The ECO revision in the same run
 
 Its final.odb, eco_ss_func.odb and constraints folder are byte for byte those of top ECO revision 3, and its GDS differs only in its date records (206). Revision 3 had stripped the drop_header[19] net by hand ahead of its first attempt; the router then stopped on other pins, and both runs ended in the same route from the guides. The release run of pse_top_eco on revision 3 (release_1.rst) therefore read this run's database too.
 
+Then, after the base's sign-off, the make signed the revision off (6 cores, 16:00 to 16:37):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 101 s
+   PASS  equiv        6 of 6 items passed, 280 s
+   PASS  slack        42 of 42 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 488 s
+   PASS  ir           2 of 2 items passed, 949 s
+   PASS  mutants      2 of 2 items passed, 1668 s
+   PASS  drc          3 of 3 items passed, 2221 s
+   SIGNOFF PASS pse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+runs/signoff.csv again came out unchanged: setup +5.6 ps at SS, hold +5.0 ps at FF, IR 0.86% (est.), port skew 32.0 ps, 37,309 placed cells, 186.1 mW (est.). The make then went on to our scripts (check-targets, check-scan, check-flat, then check-eco).
+
 Each top route here stopped twice on DRT-1231 before the route from the guides, always on the same two pins: six attempts of about 28 minutes that lead nowhere in a make signoff (two in the base, two in each of the revision's two routes). The base flow is frozen, so this stays as it is and is listed as a weakness.

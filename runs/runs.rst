@@ -278,7 +278,7 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - handoff_1.rst
    * - clean build 3
      - both
-     - one untouched make signoff from a fresh clone of deb309d: SIGNOFF PASS at pse_slice and pse_top, layouts byte for byte those of clean builds 1 and 2; our base scripts pass
+     - one untouched make signoff from a fresh clone of deb309d: SIGNOFF PASS at pse_slice, pse_top and pse_top_eco, layouts byte for byte those of clean builds 1 and 2 and top ECO revision 3; our base scripts pass
      - +6.8
      - 0
      - +2.0

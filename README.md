@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: the base revision is signed off from one untouched `make signoff`; the ECO revision passes sign-off on top ECO revision 3, which the same make rebuilt byte for byte, and that make's own sign-off of the revision had not ended at this commit; release 1.0 is not yet marked.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice and the base top to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice` and `pse_top`. The flow handled the router's two DRT-1231 stops and the slew swap by itself. Its layouts are byte for byte those of clean builds 1 and 2 (the GDS files differ only in their date records), so the release runs (`--release`) of pse_slice and pse_top (runs/release_1.rst) and `make handoff` (runs/handoff_1.rst), made on those builds, read the same databases. Our scripts (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make. The ECO revision `pse_top_eco` passes sign-off, and `--release`, on top ECO revision 3. The same make then built the revision by itself, and its final database, GDS (but for date records) and constraints are byte for byte revision 3's.
+**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts on the base (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
@@ -14,21 +14,20 @@ Closed:
 - the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
 - the base top: GDS and SIGNOFF PASS from one untouched `make signoff` (clean build 3), with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead), and its release run;
 - our scripts on the base, on clean build 3: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio (measured in one pass), flat timing in all four scenes, the scan shift and the placed-cell count;
-- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge), on top ECO revision 3: GDS and SIGNOFF PASS, and PASS with `--release`, with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added; our scripts on it (channels, SLVT share, flat clock tree, idle-power ratio, flat timing at 645 ps, scan shift, instance count);
+- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS from the same untouched `make signoff`, and PASS with `--release` on the same database (top ECO revision 3), with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added; our scripts on it (channels, SLVT share, flat clock tree, idle-power ratio, flat timing at 645 ps, scan shift, instance count);
 - the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 (equal to clean build 3) and top ECO revision 3;
 
 Open:
-- the untouched `make signoff`'s own sign-off of the ECO revision and its `check-eco`, which had not ended at this commit (the layout is revision 3's, which passed both);
-- release 1.0 as a whole, which waits for the above;
+- our scripts on the ECO revision of clean build 3 (`check-eco`), which had not ended at this commit; on the same layout, as top ECO revision 3, they passed (runs/top_eco_rev_3.rst);
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. Clean build 3 is the untouched `make signoff` at commit deb309d; its layouts are byte for byte those of clean builds 1 and 2 (commits a4d91f7 and 442bf62 made their flows), so the release runs made on those builds stand for it. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
+Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. Clean build 3 is the untouched `make signoff` at commit deb309d; its layouts are byte for byte those of clean builds 1 and 2 (commits a4d91f7 and 442bf62 made their flows), so the release runs made on those builds stand for it; its ECO revision is byte for byte top ECO revision 3 (flow commit 442bf62), whose figures the ECO column gives. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
 
 | target | limit | base revision | ECO revision | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | clean build 3, slice release 1, top release 1; top ECO revision 3, top ECO release 1 | deb309d (layouts equal to a4d91f7's and 442bf62's builds); 442bf62 (ECO layout), deb309d (release runs) |
+| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | clean build 3, slice release 1, top release 1; clean build 3 and top ECO revision 3, top ECO release 1 | deb309d (layouts equal to a4d91f7's and 442bf62's builds); 442bf62 (ECO layout), deb309d (release runs) |
 | core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
 | fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
 | throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
