@@ -105,3 +105,29 @@ Then, after the base's sign-off, the make signed the revision off (6 cores, 16:0
 runs/signoff.csv again came out unchanged: setup +5.6 ps at SS, hold +5.0 ps at FF, IR 0.86% (est.), port skew 32.0 ps, 37,309 placed cells, 186.1 mW (est.). The make then went on to our scripts (check-targets, check-scan, check-flat, then check-eco).
 
 Each top route here stopped twice on DRT-1231 before the route from the guides, always on the same two pins: six attempts of about 28 minutes that lead nowhere in a make signoff (two in the base, two in each of the revision's two routes). The base flow is frozen, so this stays as it is and is listed as a weakness.
+
+Our scripts on the ECO revision
+-------------------------------
+
+The targets of ``make check-eco`` with its settings (TOP_DB the revision's final.odb, TOP_RUN the make's pse_top_eco sign-off, the revision's functional SDC and configuration) but CHECK_BUILD=build/checks_eco_early, started at 16:40 in the same clone beside the make, which runs check-eco itself after the base's scripts. It ended with 0 after 44 minutes: 69 PASS lines, no FAIL. Excerpt:
+
+.. code-block:: text
+
+   PASS channel/lower            11.664 um between u_slice2 and u_slice3 (above 0, at most 12.0 um)
+   PASS engine                   11.0% SLVT, 20580 of 186277 cells, four slices and the top (at most 35.0%)
+   PASS func/SS/insertion/clk    latest 583.0 ps ... mean 552.7 ps, 30940 registers (23992 in slices)
+   PASS func/SS/skew/clk         96.7 ps, earliest 486.3 ps at u_clock_reset/divided$_DFF_P_/CLK (at most 100.0 ps)
+   PASS func/SS/insertion/axi_clk latest 677.1 ps ... 112 registers (at most 715.0 ps)
+   PASS func/FF/skew/clk         62.8 ps
+   PASS engine/idle_ratio        2.6%, idle 2.752 mW over workload 104.7 mW (at most 15.0%)
+   NOTE engine     186277 placed cells in four slices and the top, 18 SRAM macros
+   PASS func/SS/setup            worst 10.8 ps, total negative 0.0 ps
+   PASS func/FF/hold             worst 5.0 ps, total negative 0.0 ps
+   PASS func/FF/boundary_hold    9.0 ps, u_slice1/u_egress.out_flit[97]$_DFFE_PP_/QN to u_egress_port1/fab_flit[97]$_DFF_P_/D
+   PASS shift/FF/hold            worst 7.3 ps, total negative 0.0 ps
+   PASS pse_top/coverage         31043 scan flops, 0 on no chain, 0 on two (every scan flop on exactly one chain)
+   PASS pse_top/changes          6.84%, 2959 of 43239 base instances (1905 added, 1041 moved, 13 resized, 0 removed) (at most 12.0%)
+   PASS pse_top/registers        0 added, 0 removed  (none added or removed)
+   PASS pse_slice/changes        0.00%, 0 of 39317 base instances (0 added, 0 moved, 0 resized, 0 removed) (at most 5.0%)
+
+The revision's idle ratio was measured in one pass here. Flat timing is at the revision's 645-ps fabric budgets. The make's own runs of the base's scripts and of check-eco had not ended at the last commit of this record.

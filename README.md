@@ -6,19 +6,18 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2, whose database clean build 3 repeats byte for byte. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts on the base (`make check-targets check-scan check-flat`) passed on clean build 3's layouts, in a session beside the make.
+**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts (`make check-targets check-scan check-flat`, and the targets of `make check-eco` on the revision) passed on clean build 3's layouts, run with the make's commands in sessions beside it; the make's own runs of them had not ended at this commit.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
 - the bench (12 runs), coverage, mutants and the proofs of the two mutants that survive the top's draw (`make formal`), in CI;
 - the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
 - the base top: GDS and SIGNOFF PASS from one untouched `make signoff` (clean build 3), with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead), and its release run;
-- our scripts on the base, on clean build 3: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio (measured in one pass), flat timing in all four scenes, the scan shift and the placed-cell count;
+- our scripts on both revisions of clean build 3: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio (measured in one pass), flat timing in all four scenes, the scan shift, the placed-cell count and the ECO instance count;
 - the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS from the same untouched `make signoff`, and PASS with `--release` on the same database (top ECO revision 3), with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added; our scripts on it (channels, SLVT share, flat clock tree, idle-power ratio, flat timing at 645 ps, scan shift, instance count);
 - the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 (equal to clean build 3) and top ECO revision 3;
 
 Open:
-- our scripts on the ECO revision of clean build 3 (`check-eco`), which had not ended at this commit; on the same layout, as top ECO revision 3, they passed (runs/top_eco_rev_3.rst);
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
 ## Targets and measured results
