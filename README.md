@@ -20,6 +20,12 @@ Closed:
 Open:
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
 
+Weaknesses that pass but are listed:
+- the flat clock skew at SS is 98.4 ps in the base and 96.7 ps in the ECO revision, against 100 ps; the top's hold at FF is +2.0 ps (base) and +5.0 ps (ECO);
+- every top route stops twice on DRT-1231, on the same two pins each time, before the route from the guides: six attempts of about 28 minutes in a `make signoff` that lead nowhere (the base flow is frozen, so it stays);
+- 46% of the egress bus runs on M2/M3; eco/egress.tcl repeats the held-cell legalization of flow/pse_top/eco_round.tcl, and eco/route.tcl has the shape of flow/pse_top/eco_route.tcl (the base flow is frozen);
+- the hand-off views were not timed again against the layouts, and their LEF and GDS were not compared by a check of ours.
+
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. Clean build 3 is the untouched `make signoff` at commit deb309d; its layouts are byte for byte those of clean builds 1 and 2 (commits a4d91f7 and 442bf62 made their flows), so the release runs made on those builds stand for it; its ECO revision is byte for byte top ECO revision 3 (flow commit 442bf62), whose figures the ECO column gives. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
