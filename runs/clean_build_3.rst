@@ -130,4 +130,4 @@ The targets of ``make check-eco`` with its settings (TOP_DB the revision's final
    PASS pse_top/registers        0 added, 0 removed  (none added or removed)
    PASS pse_slice/changes        0.00%, 0 of 39317 base instances (0 added, 0 moved, 0 resized, 0 removed) (at most 5.0%)
 
-The revision's idle ratio was measured in one pass here. Flat timing is at the revision's 645-ps fabric budgets. The make's own runs of the base's scripts and of check-eco had not ended at the last commit of this record.
+The revision's idle ratio was measured in one pass here. Flat timing is at the revision's 645-ps fabric budgets. The make's own run of the base's scripts (check-targets, check-scan, check-flat, in build/checks) had then ended too: 73 PASS lines, no FAIL, the same as the run beside it. Its check-eco had not ended at the last commit of this record, so the make's exit code is not recorded.

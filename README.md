@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2, whose database clean build 3 repeats byte for byte. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
 
-**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts (`make check-targets check-scan check-flat`, and the targets of `make check-eco` on the revision) passed on clean build 3's layouts, run with the make's commands in sessions beside it; the make's own runs of them had not ended at this commit.
+**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts (`make check-targets check-scan check-flat`, and the targets of `make check-eco` on the revision) passed on clean build 3's layouts, run with the make's commands in sessions beside it; the make's own run of the base's scripts then passed as well (73 PASS, no FAIL), and its own check-eco had not ended at this commit.
 
 Closed:
 - the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
