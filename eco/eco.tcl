@@ -1,24 +1,17 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow pse_top session.tcl]
-source [file join [file dirname [info script]] .. flow pse_top retry.tcl]
 
 set eco_dir [file dirname [file normalize [info script]]]
 set flow_copy [file normalize $::env(ECO_FLOW)]
 
-# Detailed routing of the nets that have lost their wires, again with the
-# nets of any pin that the router finds without access point (DRT-1231);
-# should that fail, every wire is taken off and the design is routed again
-# from the guides.
+# Every signal wire is taken off and the design is routed again from the
+# guides, because an incremental route stopped on a pin without access point
+# (DRT-1231) in every earlier build.
 proc route_changed {from to} {
     global eco_dir
-    set script [file join $eco_dir route.tcl]
-    if {[route_until_access $script $to ECO_ROUTE_FROM $from [dict create ECO_ROUTE_TO $to]] ne ""} {
-        return
-    }
-    puts "ECO: the route of the changed nets failed, routing every net from the guides"
     run_session strip_nets.tcl strip_${to}_all [dict create FLOW_STRIP_FROM $from \
         FLOW_STRIP_TO ${from}_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
-    run_session $script ${to}_all [dict create ECO_ROUTE_FROM ${from}_all ECO_ROUTE_TO $to]
+    run_session [file join $eco_dir route.tcl] $to [dict create ECO_ROUTE_FROM ${from}_all ECO_ROUTE_TO $to]
 }
 
 # EGRESS BUS

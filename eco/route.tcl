@@ -5,8 +5,7 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # WIRES
-# The nets that the step before changed have lost their wires (or, in
-# eco/eco.tcl's fallback, every signal net has), and the rest keep theirs.
+# Every signal net has lost its wires, so the route works from the guides.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

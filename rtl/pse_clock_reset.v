@@ -27,7 +27,8 @@ module pse_clock_reset (
   output logic       setup_reset_n,
   output logic       axi_reset_sync_n,
   output logic       axi_reset_n,
-  output logic       axi_core_reset_n
+  output logic       axi_core_reset_n,  // core reset seen on axi_clk
+  output logic       core_axi_reset_n   // AXI reset seen on clk
 );
 
   // RESET SYNCHRONIZERS
@@ -45,23 +46,28 @@ module pse_clock_reset (
     .reset_n       (axi_reset_sync_n)
   );
 
-  // The AXI slave watches the core reset on its own clock, so its ready gating has no half-period path.
+  // The AXI slave watches the core reset on its own clock.
+  logic axi_core_reset_sync_n;
+
   pse_reset_sync u_axi_core_reset_sync (
     .clk           (axi_clk),
     .async_reset_n (rst_n),
-    .reset_n       (axi_core_reset_n)
+    .reset_n       (axi_core_reset_sync_n)
   );
 
-  // The divider sees the AXI reset on the free-running clock, because axi_clk is stopped while it is held.
-  logic divider_axi_reset_n;
+  // The register unit, the setup gate's wake-up and the divider see the AXI reset on the free-running clock,
+  // because axi_clk is stopped while the divider is held.
+  logic divider_axi_reset_sync_n;
 
   pse_reset_sync u_divider_axi_reset_sync (
     .clk           (clk),
     .async_reset_n (axi_rst_n),
-    .reset_n       (divider_axi_reset_n)
+    .reset_n       (divider_axi_reset_sync_n)
   );
 
   // RESET FAN-OUT
+  // A synchronizer's output falls without a clock edge, so every use of it outside the synchronizer goes
+  // through a register on the user's clock and changes only at that clock's edges.
   logic gate_reset_n;
 
   always_ff @(posedge clk) begin
@@ -70,10 +76,12 @@ module pse_clock_reset (
     egress_reset_n <= core_reset_sync_n;
     setup_reset_n <= core_reset_sync_n;
     gate_reset_n <= core_reset_sync_n;
+    core_axi_reset_n <= divider_axi_reset_sync_n;
   end
 
   always_ff @(posedge axi_clk) begin
     axi_reset_n <= axi_reset_sync_n;
+    axi_core_reset_n <= axi_core_reset_sync_n;
   end
 
   // DIVIDER
@@ -82,7 +90,7 @@ module pse_clock_reset (
   logic divided;
   logic divided_clk;
 
-  assign divider_hold = !core_reset_sync_n & !divider_axi_reset_n;
+  assign divider_hold = !gate_reset_n & !core_axi_reset_n;
 
   always_ff @(posedge clk) begin
     divided <= !divider_hold & !divided;
@@ -111,7 +119,7 @@ module pse_clock_reset (
   logic [3:0] slice_enable;
   logic [3:0] slice_linger;
 
-  assign core_in_reset = !core_reset_sync_n;
+  assign core_in_reset = !gate_reset_n;
 
   always_ff @(posedge clk) begin
     if (!gate_reset_n) begin

@@ -3,7 +3,7 @@ module pse_regs (
   input  logic             clk,
   input  logic             reset_n,
 
-  input  logic             host_live,       // the AXI domain is out of reset
+  input  logic             host_live,       // the AXI reset seen on clk: low while the AXI domain is in reset
   input  logic             host_request,
   input  logic             host_write,
   input  logic [13:0]      host_address,    // byte address bits 15:2

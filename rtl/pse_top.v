@@ -73,6 +73,7 @@ module pse_top (
   logic       axi_reset_sync_n;
   logic       axi_reset_n;
   logic       axi_core_reset_n;
+  logic       core_axi_reset_n;
 
   logic [3:0] slice_event;
   logic       ingress_wake;
@@ -133,7 +134,8 @@ module pse_top (
     .setup_reset_n    (setup_reset_n),
     .axi_reset_sync_n (axi_reset_sync_n),
     .axi_reset_n      (axi_reset_n),
-    .axi_core_reset_n (axi_core_reset_n)
+    .axi_core_reset_n (axi_core_reset_n),
+    .core_axi_reset_n (core_axi_reset_n)
   );
 
   // GATE REQUESTS
@@ -354,7 +356,7 @@ module pse_top (
   pse_regs u_regs (
     .clk              (setup_clk),
     .reset_n          (setup_reset_n),
-    .host_live        (axi_reset_sync_n),
+    .host_live        (core_axi_reset_n),
     .host_request     (host_request),
     .host_write       (host_write),
     .host_address     (host_address),
@@ -460,7 +462,7 @@ module pse_top (
   );
 
   // Slice status and host requests open the unit's gate for the edge that samples them.
-  assign setup_wake = (|sts_busy) | (|sts_done) | (|sts_drop) | (|sts_combine) | (host_request & axi_reset_sync_n);
+  assign setup_wake = (|sts_busy) | (|sts_done) | (|sts_drop) | (|sts_combine) | (host_request & core_axi_reset_n);
   assign setup_active = regs_active | slot_setup_active;
 
   // SLICES

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
-source [file join [file dirname [info script]] retry.tcl]
 
 # TIMING ECO
 # Rounds on the routed database with extracted parasitics, one corner and
@@ -17,14 +16,13 @@ foreach {from to corner mode} {
     run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
         FLOW_CORNER $corner FLOW_MODE $mode]
 }
-# Should the route of the touched nets fail, every signal wire is taken
-# off and the top is routed from the guides.
-if {[route_until_access eco_route.tcl eco_route FLOW_REPAIR_FROM eco_ss_func {}] eq ""} {
-    puts "the route of the touched nets failed, routing every net from the guides"
-    run_session strip_nets.tcl strip_all [dict create FLOW_STRIP_FROM eco_ss_func \
-        FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
-    run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
-}
+# Every signal wire is then taken off and the top is routed again from the
+# guides. An incremental route of the touched nets stopped on a pin without
+# access point (DRT-1231) about 25 minutes in, in every earlier build, on
+# nets that no round had changed.
+run_session strip_nets.tcl strip_all [dict create FLOW_STRIP_FROM eco_ss_func \
+    FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
 
 # SLEW
 # Drivers near Liberty's slew limit after the last route take their LVT
