@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - 5
      - A core reset stopped axi_clk: RVALID fell without a handshake, and AXI flops with synchronous resets saw no edge.
      - serious
-     - The divider is held only while both resets are asserted. The AXI slave stays out of the core reset, holds its ready outputs low during it and ends accepted transfers with SLVERR. The clk side ignores AXI requests until the AXI domain has left reset.
+     - The divider is held only while both resets are asserted. The AXI slave stays out of the core reset, holds its ready outputs low during it and ends accepted transfers with SLVERR. The register unit takes no AXI request after the first clk edge of the AXI reset until the AXI domain has left reset.
      - bench ``resets``; four-state Icarus run
    * - 6
      - Nothing carried axi_clk or its phase out: a master dividing clk itself is one clk period off half the time.

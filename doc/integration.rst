@@ -549,7 +549,7 @@ Clocks
      - 5000 ps (200 MHz)
      - the scan chains
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with derates of 0.95 and 1.05 on all delays. The two clocks come from one source with a fixed phase, so the crossings between clk and axi_clk are timed as synchronous paths. axi_clk_out has no edges while both resets are asserted, because the divider is held then (see Resets).
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with derates of 0.95 and 1.05 on all delays. The two clocks come from one source with a fixed phase, so the crossings between clk and axi_clk are timed as synchronous paths. The divider is held while both resets are asserted, so axi_clk_out is low from the second clk edge after the later assertion reaches the block (it can rise once more at the first) and rises again at the fourth clk edge after rst_n's release reaches the block (see Resets).
 
 The sign-off runs (port skew) and our flat clock-tree script (``make check-clock-tree`` on both levels' netlists and parasitics) measured:
 
@@ -600,7 +600,7 @@ Both resets are active low, asserted asynchronously and released through two-sta
      - rst_n 16 clk cycles, axi_rst_n released at least 8 axi_clk cycles after rst_n
      - everything, including the clock divider
 
-The divider is held while both resets are asserted, so the AXI slave and master see edges of axi_clk only after rst_n is released. The chip must therefore hold axi_rst_n for at least 8 axi_clk cycles after it releases rst_n, so that both AXI ends clear their synchronous state on live edges (Actinolite-PSE interface, Resets).
+The divider is held while both resets are asserted (see Clocks), so once it stops the AXI slave and master see no edge of axi_clk until rst_n is released. The chip must therefore hold axi_rst_n for at least 8 axi_clk cycles after it releases rst_n, so that both AXI ends clear their synchronous state on live edges (Actinolite-PSE interface, Resets).
 
 Port budgets
 ------------

@@ -157,7 +157,7 @@ Software that drives the engines must keep two rules, because the arrival store 
 1. A scan's slot is open at every one of its ranks (the B response of every SLOT_OPEN write has been received) before any CONTRIB of that scan is sent.
 2. A slot is reopened for sequence n + 32 only after every rank of sequence n has reported done.
 
-A flit that breaks either rule is dropped and counted like any other unexpected flit, and its scan does not complete.
+A flit that breaks either rule is dropped and counted like any other unexpected flit, and its scan does not complete. A scan that loses a flit, in a link restart or by a flit that breaks a rule, never completes, and its slots stay open until rst_n, which ends every scan of the engine.
 
 Top-level ports
 ---------------
@@ -274,10 +274,10 @@ Fabric links
 Each fabric link is a valid-and-flit bus with credit-based flow control. A sender may drive valid for one cycle only while it holds a credit, and spends one credit for each flit. Each credit pulse returns exactly one credit.
 
 - Ingress. Each ingress port buffers 6 flits. After the core reset ends the engine grants those 6 credits by six pulses on fab_inN_credit, one per cycle, and afterwards one pulse for each flit that leaves the buffer. A flit on port N goes to slice (dst mod 4). Flits of one port keep their order. When two or more ports hold a flit for one slice, the slice takes them in round-robin order, so the order between ports is free.
-- Egress. Slice j sends on fab_outj. The engine starts with no egress credits after the core reset. The fabric receiver must grant its buffer depth by pulses on fab_outN_credit after it has seen the reset end, and one pulse for each flit it frees. One flit per cycle needs a depth of at least 6 (derived in the plan).
+- Egress. Slice j sends on fab_outj. The engine starts with no egress credits after the core reset. The fabric receiver must grant its buffer depth, at most 255, by pulses on fab_outN_credit no earlier than the cycle after the engine's first pulse on fab_inN_credit, and one pulse for each flit it frees. One flit per cycle needs a depth of at least 7 when the fabric returns a credit in the cycle after it registers the flit, and one more for each cycle that its return takes beyond that (derived in the plan).
 - Link restart. The fabric end of every link is reset together with rst_n. The flits and credits that are in flight when the reset starts are lost on both sides, and both ends count from zero after it, so the two counts agree again. The engine ignores fab_inN_valid while the core is in reset and for the cycles before its first credit pulse.
 
-Normal traffic follows the port steering rule, so each slice receives one flit per cycle from its own port. Egress and ingress never wait on each other inside the engine: a slice accepts one flit per cycle whatever its egress credits are.
+Normal traffic follows the port steering rule, so each slice receives one flit per cycle from its own port. Egress credits never stop a slice's ingress, because an arrival that finds no job entry is held. Each wake-up of a held arrival and each pending send takes one ingress cycle, so a slice takes one flit per cycle while its arrivals find their partners present and its egress keeps up.
 
 Flit acceptance
 ---------------
@@ -403,7 +403,7 @@ A SLOT_OPEN is refused, leaves the slot closed and sets STATUS.open_error when t
 AXI4-Lite slave
 ---------------
 
-The slave runs on axi_clk, and its ports are timed against axi_clk_out. It performs one transaction at a time. It accepts AW and W in either order and performs the write when it holds both. While it holds one half of a write, a read waits for the other half and the write. It answers OKAY, or SLVERR as stated above. AWREADY, WREADY and ARREADY are low while either domain is in reset. BVALID and RVALID are low while the AXI domain is in reset.
+The slave runs on axi_clk, and its ports are timed against axi_clk_out. It performs one transaction at a time. It accepts AW and W in either order and performs the write when it holds both. While it holds one half of a write, a read waits for the other half and the write. It answers OKAY, or SLVERR as stated above. AWREADY, WREADY and ARREADY are low while the AXI domain is in reset. After rst_n's assertion reaches the engine they fall at the first rising edge of axi_clk_out, so a handshake at that edge still takes its request, and they stay low until the third rising edge of axi_clk_out after rst_n's release reaches the engine. BVALID and RVALID are low while the AXI domain is in reset.
 
 Resets
 ------
@@ -416,15 +416,15 @@ Resets
      - what it resets
    * - rst_n alone
      - 16 clk cycles
-     - the engine: ports, FIFOs, dispatch, slices, slot setup, registers on clk (OPEN, DONE, errors, counters, staging). The tables' contents are kept. axi_clk keeps running. The AXI slave stays out of reset, holds AWREADY, WREADY and ARREADY low, and answers every transaction that it had accepted with SLVERR (a read returns 0). A request that the master presents while the core is in reset is accepted once the reset ends and performed as usual, so a SLOT_OPEN presented then opens its slot after the reset.
+     - the engine: ports, FIFOs, dispatch, slices, slot setup, registers on clk (OPEN, DONE, errors, counters, staging). The tables' contents are kept. axi_clk keeps running. The AXI slave stays out of reset and holds AWREADY, WREADY and ARREADY low (see AXI4-Lite slave). A transaction of which it has taken any part by the edge at which they fall is answered SLVERR (a read returns 0), unless the slave has taken the register unit's answer by that edge. A transaction answered SLVERR this way has no effect after the reset, except that a descriptor or route table write that the register unit had already issued to its table is kept. Every other transaction is accepted once the reset ends and performed as usual, so a SLOT_OPEN presented during the reset opens its slot after it.
    * - axi_rst_n alone
      - 8 axi_clk cycles (16 clk)
-     - only the AXI slave. The engine and its tables go on. A request that had already passed to the clk side completes there and its response is discarded. The clk side ignores AXI requests until the AXI domain has left reset.
+     - only the AXI slave. The engine and its tables go on. The register unit can still take a request at the first clk edge after axi_rst_n's assertion reaches the engine, and it takes none after that edge until the AXI domain has left reset. A request that it has taken is performed and its response is discarded.
    * - both together
      - rst_n 16 clk cycles; axi_rst_n released at least 8 axi_clk cycles after rst_n
-     - everything. The clock divider is held while both are asserted, so the AXI slave and the AXI master see axi_clk edges only once rst_n is released. The AXI reset must therefore outlast the core reset by 8 axi_clk cycles, which lets both AXI ends clear their synchronous state on live edges.
+     - everything. The clock divider is held while both are asserted. axi_clk_out is low from the second clk edge after the later assertion reaches the engine (it can rise once more at the first) and rises again at the fourth clk edge after rst_n's release reaches the engine, so the AXI slave and the AXI master see no axi_clk edge in between. The AXI reset must therefore outlast the core reset by 8 axi_clk cycles, which lets both AXI ends clear their synchronous state on live edges.
 
-Both resets are asserted asynchronously and released through two-stage synchronizers in their own domains. Each port's first transfer after a reset is accepted in the first cycle in which its ready or credit allows it.
+Each reset reaches the engine up to 1000 ps after its pin, as the SDC allows. There it clears its two-stage synchronizers at once, and they release it at the second edge of their own clock. All other logic sees a reset through a register on its own clock and changes only at that clock's edges, except that the AXI slave's handshake outputs fall as soon as axi_rst_n arrives. Each port's first transfer after a reset is accepted in the first cycle in which its ready or credit allows it.
 
 Test mode
 ---------

@@ -110,7 +110,7 @@ Hazards:
 
 - An arrival for a slot whose operation is in flight is stored, and so is one that meets that slot's write-back. The wake-up check then finds it. A wake-up always issues after the write-back, so it reads the written partial, and no bypass from W to O is needed.
 - While a slot has a pending send, every arrival for it is stored and no wake-up issues for it. The send therefore carries the partial of its own stage. Without this rule a delayed stage-0 send can carry x4 + x5 where x5 is due, which the pipeline model shows.
-- M never waits on egress. A combine that waited for egress would close a credit loop through the fabric (slice j to the switch and back into slice j + 1) that can deadlock. Ingress therefore drains at one flit per cycle whatever egress does, and nothing after M stalls.
+- M never waits on egress. A combine that waited for egress would close a credit loop through the fabric (slice j to the switch and back into slice j + 1) that can deadlock. Egress credits therefore never stop ingress, and nothing after M stalls.
 - A wake-up or send takes the M cycle, and the flit at the head of the FIFO waits one cycle. The fifth FIFO entry covers that cycle.
 
 Egress former
@@ -123,7 +123,7 @@ Sizes
 
 - Ingress FIFO, 5 entries. Dispatch's credit loop is 4 cycles: the flit leaves dispatch's register, enters the slice's input register, leaves the FIFO, the credit pulse is registered in the slice and again in dispatch. One entry more covers the cycle in which a wake-up holds the head.
 - Egress job queue, 8 entries. An entry is reserved at M and freed when the job's last flit leaves, at least 8 cycles later, so 8 entries sustain one job per cycle.
-- Fabric egress credits. A flit leaves the slice's E register, passes the top's port register, and the fabric returns its credit through the top's credit register to the slice's counter: 6 cycles, so the fabric must grant at least 6.
+- Fabric egress credits. A flit leaves the slice's E register and passes the top's port register into the fabric's register, and the fastest fabric that the port budgets allow returns its credit from that register in the next cycle. The credit then passes the top's pin and slice credit registers (it waits in the first while the slice's root gate opens) and the slice's input register into its counter: 7 cycles, so the fabric must grant at least 7, and one more for each cycle that its return takes beyond that.
 - Top ingress buffer, 6 entries. From a buffer pop the credit pulse leaves the port register, the fabric registers it and sends, and the flit passes the port register into the buffer: 5 cycles, and one more for the crossbar's round robin.
 
 Top

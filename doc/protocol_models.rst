@@ -265,7 +265,7 @@ What the models leave out
 - The message model has two sequences on one slot, N <= 4, one tag per sequence and no timing. RESULT delivery and the done report happen with the close.
 - Partials are runs of ranks, not data, so the operations themselves and FP32 rounding are not modeled. Only the operand order is checked.
 - The pipeline model has one slice with two slots and N <= 4. A stage with both a send and a partner after stage 0 (rank 5 of eight at stage 1) needs N > 4 and is not covered. A run with N <= 8 and three stages had passed 10 million states without a verdict when the five-minute limit stopped it, so we cut the model to N <= 4.
-- C1 to C3 are one stage (M to W is four cycles, not six) and E is folded into the egress. The FIFO has 2 entries, not 5, and is not passed through when empty. The job queue has 1 or 2 entries, not 8, and the egress has one fabric credit, not 6.
+- C1 to C3 are one stage (M to W is four cycles, not six) and E is folded into the egress. The FIFO has 2 entries, not 5, and is not passed through when empty. The job queue has 1 or 2 entries, not 8, and the egress has one fabric credit, not the 7 or more that one flit per cycle needs.
 - The RTL picks a wake-up or send one cycle ahead from registered state. The model picks in the cycle of issue from every ready order, which covers the choice but not the extra cycle.
 - Slots are open from the start and each serves one scan, so slot opening during traffic and slot reuse are left to the message model. The environment sends only flits that the protocol allows, so drops, error counters and the error register are not exercised. Two-cycle combines (COMBINE_LANES = 2) are not modeled.
 
