@@ -8,15 +8,16 @@ include checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-.PHONY: all test ci-signoff-slice ci-signoff-top ci-flow model unit xprop formal signoff signoff-slice-run signoff-top-run
+.PHONY: all test ci-signoff-slice ci-signoff-top ci-flow model unit xprop formal reset-domains signoff signoff-slice-run signoff-top-run
 
 all: test
 
 # TESTS RUN BY CI
 # The two sign-off runs, the flow and the proofs go side by side: 4 + 4 + 6
-# cores, and one for the proofs.
+# cores, and one for the proofs. The reset-domain check (seconds) follows.
 test:
 	$(MAKE) --no-print-directory -j 4 ci-signoff-slice ci-signoff-top ci-flow formal
+	$(MAKE) --no-print-directory reset-domains
 
 ci-signoff-slice:
 	$(SIGNOFF) run signoff/pse_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_pse_slice
@@ -74,3 +75,6 @@ xprop:
 
 formal:
 	bash tests/formal/run.sh
+
+reset-domains:
+	bash tests/reset_domains/run.sh build/reset_domains

@@ -64,9 +64,9 @@
       "+test=resets",
       "+test=axi",
       "+test=scans +seed=2",
-      "+test=resets +seed=3",
       "+test=credits +seed=4",
-      "+test=axi +seed=5"
+      "+test=axi +seed=5",
+      "+test=reset_edges"
     ]
   },
   "macros": [

@@ -286,3 +286,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 35,773 placed cells (73.5%)
      - clean_build_3.rst
+   * - reset domains 1
+     - pse_top
+     - bench ``reset_edges`` and ``make reset-domains`` on the RTL before and after the reset-register fix: both fail before it and pass after it
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_domains_1.rst

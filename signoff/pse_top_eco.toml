@@ -87,6 +87,12 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are not decoded (Actinolite-PSE interface, Registers)"
 
+[[extra_bench]]
+# The bench holds twelve runs at most, so the reset test's second seed runs here, for coverage and mutants only.
+top = "pse_tb"
+files = ["tests/pse_tb.sv"]
+plusargs = ["+test=resets +seed=3"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -2462,6 +2462,161 @@ module pse_tb;
     check_quiet();
   endtask
 
+  // CORE RESET AT EVERY AXI PHASE
+
+  // AXI outputs may change only at a rising edge of axi_clk_out while edge_watch is set.
+  bit edge_watch = 1'b0;
+  string edge_case = "";
+  realtime last_rise_ns = 0.0;
+  realtime change_ns = -1.0;
+  logic [40:0] outputs_at_rise = '0;
+  logic [40:0] outputs_changed = '0;
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata};
+  endfunction
+
+  function automatic string output_names(input logic [40:0] changed);
+    string names = "";
+    string labels [8] = '{"AWREADY", "WREADY", "ARREADY", "BVALID", "BRESP", "RVALID", "RRESP", "RDATA"};
+    int high_bit [8] = '{40, 39, 38, 37, 36, 34, 33, 31};
+    int low_bit [8] = '{40, 39, 38, 37, 35, 34, 32, 0};
+    for (int field = 0; field < 8; field++)
+      for (int bit_index = low_bit[field]; bit_index <= high_bit[field]; bit_index++)
+        if (changed[bit_index]) begin
+          names = {names, names == "" ? "" : " ", labels[field]};
+          break;
+        end
+    return names;
+  endfunction
+
+  // A change in the timestep of the edge is accepted in either order of the two events.
+  always @(posedge axi_clk_out) begin
+    if (edge_watch && change_ns >= 0.0 && change_ns != $realtime)
+      fail($sformatf("%s: %s changed at %0.3f ns, after the axi_clk_out rising edge at %0.3f ns and before the next one",
+                     edge_case, output_names(outputs_changed), change_ns, last_rise_ns));
+    change_ns = -1.0;
+    outputs_changed = '0;
+    last_rise_ns = $realtime;
+    outputs_at_rise = axi_outputs();
+  end
+
+  always @(axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata) begin
+    if (edge_watch && $realtime != last_rise_ns) begin
+      if (change_ns < 0.0)
+        change_ns = $realtime;
+      outputs_changed |= axi_outputs() ^ outputs_at_rise;
+    end
+  end
+
+  // One core reset of minimum length, asserted at offset_ns after the rising edge at which the master
+  // first drives its request, or lead edges later. kind: 0 idle, 1 AW alone, 2 W alone, 3 AR.
+  task automatic edge_reset_case(input int kind, input int lead, input real offset_ns);
+    string kind_names [4] = '{"idle", "AW", "W", "AR"};
+    int rank;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    bit reset_over;
+    int answers;
+    bit answered;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    int quiet;
+    longint start;
+    rank = 200 + $urandom_range(55);
+    old_value = $urandom();
+    new_value = ~old_value;
+    reg_write(REG_ROUTE + 16'(4 * rank), old_value);
+    route_owner[rank] = -1;
+
+    {reset_over, answered, aw_done, w_done, ar_done} = '0;
+    answers = 0;
+    quiet = 0;
+    response = 2'b11;
+    read_data = 32'hx;
+    start = cycle;
+    edge_case = $sformatf("%s, rst_n low %0.3f ns after rising edge %0d", kind_names[kind], offset_ns, lead);
+    fork
+      begin
+        @(posedge axi_clk_out);
+        repeat (lead) @(posedge axi_clk_out);
+        #(offset_ns);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        release_core_reset();
+        reset_over = 1'b1;
+      end
+      begin
+        // Master
+        // The missing half of a write is presented once the reset is over.
+        while (!(reset_over && (answered || kind == 0) && quiet >= 8)) begin
+          axi_drive_point();
+          axi_awaddr = REG_ROUTE + 16'(4 * rank);
+          axi_araddr = REG_ROUTE + 16'(4 * rank);
+          axi_wdata = new_value;
+          axi_wstrb = 4'hF;
+          axi_awvalid = !aw_done && (kind == 1 || (kind == 2 && reset_over));
+          axi_wvalid = !w_done && (kind == 2 || (kind == 1 && reset_over));
+          axi_arvalid = !ar_done && kind == 3;
+          axi_bready = 1'b1;
+          axi_rready = 1'b1;
+          @(negedge clk);
+          if (axi_awvalid && axi_awready)
+            aw_done = 1'b1;
+          if (axi_wvalid && axi_wready)
+            w_done = 1'b1;
+          if (axi_arvalid && axi_arready)
+            ar_done = 1'b1;
+          if (axi_bvalid || axi_rvalid) begin
+            answers++;
+            response = axi_bvalid ? axi_bresp : axi_rresp;
+            read_data = axi_rdata;
+          end
+          if (answers > 1 || (axi_bvalid && kind != 1 && kind != 2) || (axi_rvalid && kind != 3))
+            fail($sformatf("%s: %0d responses", edge_case, answers));
+          answered = answers == 1;
+          if (reset_over && (answered || kind == 0))
+            quiet++;
+          if (cycle - start > 400)
+            fail($sformatf("%s: AW %0d W %0d AR %0d seen accepted, no response", edge_case, aw_done, w_done, ar_done));
+        end
+        {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = '0;
+      end
+    join
+    wait_link_up();
+
+    // Outcome in the table
+    reg_read(REG_ROUTE + 16'(4 * rank), data);
+    if ((kind == 1 || kind == 2) && !(data === new_value || (response !== OKAY && data === old_value)))
+      fail($sformatf("%s: write answered %b leaves %h", edge_case, response, data));
+    if (kind == 3 && read_data !== (response === OKAY ? old_value : 32'h0))
+      fail($sformatf("%s: read answered %b returned %h", edge_case, response, read_data));
+    if (kind == 0)
+      reg_check(REG_ROUTE + 16'(4 * rank), old_value);
+  endtask
+
+  // Eight assertion points per axi_clk period, one in each quarter of each clk cycle, kept away from both clk edges.
+  task automatic test_reset_edges();
+    real quarter_ns;
+    power_on();
+    random_idle_data = 1'b1;
+    quarter_ns = period_ns / 4.0;
+    edge_watch = 1'b1;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        for (int point = 0; point < 8; point++)
+          edge_reset_case(kind, lead, quarter_ns * (point + 0.2 + 0.6 * $urandom_range(100) / 100.0));
+      end
+    end
+    note($sformatf("%0d core resets at every phase of axi_clk, no AXI output changed between edges", 4 * 3 * 8));
+    edge_watch = 1'b0;
+    check_quiet();
+  endtask
+
   // MAIN
 
   initial begin
@@ -2488,6 +2643,7 @@ module pse_tb;
       "pending": test_pending();
       "resets": test_resets();
       "axi": test_axi();
+      "reset_edges": test_reset_edges();
       default: fail({"unknown test ", test_name});
     endcase
     pass();
