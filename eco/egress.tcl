@@ -15,10 +15,8 @@ foreach inst [$block getInsts] {
         [$inst getOrient]]
 }
 
-# Only the nets that change are routed globally again.
 set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
 set_global_routing_layer_adjustment M2-$routing_top($level) 0.25
-global_route -start_incremental
 
 # PORT BUFFERS
 # Each egress pin has a buffer of its own, from buffer_ports in placement.
@@ -180,12 +178,13 @@ proc register_side {buffer output} {
         return [list $chain [inst_centre $inst]]
     }
     set net [[$buffer findITerm Y] getNet]
+    set driver $buffer
     while 1 {
-        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getInst}] $buffer]
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getInst}] $driver]
         if {[llength $loads] != 1 || ![is_repeater [lindex $loads 0]] || [llength [$net getBTerms]]} break
-        set inst [lindex $loads 0]
-        lappend chain $inst
-        set net [[$inst findITerm Y] getNet]
+        set driver [lindex $loads 0]
+        lappend chain $driver
+        set net [[$driver findITerm Y] getNet]
     }
     if {![llength $loads]} {
         flow_error "[$net getName] has no load"
@@ -278,79 +277,43 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# GLOBAL ROUTING
-global_route -end_incremental
+# CONSTRAINTS
+# The revision's, read before the global route so that it finds the clock
+# nets and keeps them on M4 and above.
+read_timing SS
+set_parasitics
+set ::clock_tree_built 1
+set ::scan_enable_free 0
+read_sdc [file join $eco_dir pse_top_func.sdc]
 
-# WIRES OF THE CHANGED NETS
-# Every net on a new, moved or resized cell or on an egress pin loses its
-# wires, and so does every net on a cell that abuts such a cell (within
-# 0.3 um), whose pin access the new neighbour can change: with only the
-# changed nets stripped, the router stopped on DRT-1231 (no access point)
-# at a scan enable pin beside a new repeater, on a net that the ECO had not
-# touched. The wires go after the incremental global route: taken off
-# before it, they sent all 4,546 nets back to its maze stage, which had not
-# ended after 20 minutes.
-set changed {}
+# GLOBAL ROUTING
+# Every signal net loses its wires and is routed globally again, because the
+# detailed route that follows starts from the guides alone. Routed around
+# the base's wires, 152 of the 2,517 repeater nets ran more than 30% longer
+# than their run, the worst 3.5 times, round the east strip.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+pin_access
+set congestion [file join $reports egress_congestion.rpt]
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+    flow_error "global route: $message\ncongestion markers in $congestion"
+}
+
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_places $name] || [dict get $start_places $name] ne \
             [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        lappend changed $inst
+        incr changed
     }
 }
-set bin [um_to_dbu 10.0]
-set reach [um_to_dbu 0.3]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-        dict lappend bins $bx,[expr {[$box yMin] / $bin}] $inst
-    }
-}
-set strip [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $reach}]
-    set x2 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMin] - $reach}]
-    set y2 [expr {[$box yMax] + $reach}]
-    set near [list $inst]
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-        for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
-            if {![dict exists $bins $bx,$by]} continue
-            foreach other [dict get $bins $bx,$by] {
-                set obox [$other getBBox]
-                if {[$obox xMax] >= $x1 && [$obox xMin] <= $x2 && [$obox yMax] >= $y1 && [$obox yMin] <= $y2} {
-                    lappend near $other
-                }
-            }
-        }
-    }
-    foreach other $near {
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set strip [$net getName] $net
-            }
-        }
-    }
-}
-foreach name [port_names fab_out*] {
-    set net [[$block findBTerm $name] getNet]
-    dict set strip [$net getName] $net
-}
-set stripped 0
-dict for {name net} $strip {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr stripped
-    }
-}
-puts "egress: [llength $changed] cells new, moved or resized; wires taken off [dict size $strip] nets ($stripped had wires)"
+puts "egress: $changed cells new, moved or resized"
 
-read_timing SS
-set_parasitics
 estimate_parasitics -global_routing
 
 # RUNS
@@ -374,13 +337,10 @@ set longest [lindex [lsort -real -decreasing -index 1 $runs] 0]
 puts [format "longest run %s, %.1f um in %d stages" [lindex $longest 0] [lindex $longest 1] [lindex $longest 2]]
 
 # TIMING AT GLOBAL ROUTE
-# The revision's constraints, with the wires estimated from the guides. In
-# the first pass this estimate read port 0's outputs at least 145 ps better
-# than the extraction after detailed routing, so it stops only a plan that
-# is far off. The rounds after detailed routing time the extracted wires.
-set ::clock_tree_built 1
-set ::scan_enable_free 0
-read_sdc [file join $eco_dir pse_top_func.sdc]
+# Wires estimated from the guides. In the first pass this estimate read
+# port 0's outputs at least 145 ps better than the extraction after
+# detailed routing, so it stops only a plan that is far off. The rounds
+# after detailed routing time the extracted wires.
 
 set egress_outputs [get_ports {fab_out*_valid fab_out*_flit[*]}]
 set egress_credits [get_ports fab_out*_credit]
