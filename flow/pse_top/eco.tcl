@@ -7,24 +7,50 @@ source [file join [file dirname [info script]] session.tcl]
 # and strips the wires of the nets that it touched, and one detailed route
 # follows the last. Nets stripped by an earlier round are timed without
 # wires in the later ones, which reads them a little fast.
+set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] ? $::env(FLOW_ECO_RESUME) : ""}]
+if {$resume ne "second"} {
+    foreach {from to corner mode} {
+        route eco_ff_func FF func
+        eco_ff_func eco_ff_shift FF shift
+        eco_ff_shift eco_ss_shift SS shift
+        eco_ss_shift eco_ss_func SS func
+    } {
+        run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
+            FLOW_CORNER $corner FLOW_MODE $mode]
+    }
+    # Every signal wire is then taken off and the top is routed again from the
+    # guides. An incremental route of the touched nets stopped on a pin without
+    # access point (DRT-1231) about 25 minutes in, in every earlier build, on
+    # nets that no round had changed.
+    run_session strip_nets.tcl strip_all [dict create FLOW_STRIP_FROM eco_ss_func \
+        FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+    run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
+
+    # SLEW
+    # Drivers near Liberty's slew limit after the route take their LVT cell,
+    # whose layout is the same (flow/pse_top/slew_swap.tcl).
+    run_session slew_swap.tcl slew_swap [dict create FLOW_SWAP_DB eco]
+}
+
+# SECOND PASS
+# The rounds time the nets that an earlier round touched without wires, and
+# the route from the guides moves every wire, so the first pass can end
+# short: the base of clean build 4 read -55.3 ps of setup at SS and two
+# slews over the limit after it. The same rounds run again on the routed
+# database, whose nets all have wires, then every wire comes off for one
+# more route from the guides. The last swap also takes cells on paths that
+# still miss setup to a faster threshold. FLOW_ECO_RESUME=second starts
+# here from the saved eco.odb.
 foreach {from to corner mode} {
-    route eco_ff_func FF func
-    eco_ff_func eco_ff_shift FF shift
-    eco_ff_shift eco_ss_shift SS shift
-    eco_ss_shift eco_ss_func SS func
+    eco eco2_ff_func FF func
+    eco2_ff_func eco2_ff_shift FF shift
+    eco2_ff_shift eco2_ss_shift SS shift
+    eco2_ss_shift eco2_ss_func SS func
 } {
     run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
         FLOW_CORNER $corner FLOW_MODE $mode]
 }
-# Every signal wire is then taken off and the top is routed again from the
-# guides. An incremental route of the touched nets stopped on a pin without
-# access point (DRT-1231) about 25 minutes in, in every earlier build, on
-# nets that no round had changed.
-run_session strip_nets.tcl strip_all [dict create FLOW_STRIP_FROM eco_ss_func \
-    FLOW_STRIP_TO eco_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
-run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
-
-# SLEW
-# Drivers near Liberty's slew limit after the last route take their LVT
-# cell, whose layout is the same (flow/pse_top/slew_swap.tcl).
-run_session slew_swap.tcl slew_swap [dict create FLOW_SWAP_DB eco]
+run_session strip_nets.tcl strip_second [dict create FLOW_STRIP_FROM eco2_ss_func \
+    FLOW_STRIP_TO eco2_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+run_session eco_route.tcl eco_route_second [dict create FLOW_REPAIR_FROM eco2_ss_func_all]
+run_session slew_swap.tcl slew_swap_second [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]

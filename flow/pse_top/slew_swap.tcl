@@ -1,15 +1,30 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
+# The next faster threshold of the same function, size and layout, so that
+# a swap changes no wire: RVT to LVT, LVT to SLVT. Registers and gates keep
+# theirs.
+proc faster_master {master} {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        return ""
+    }
+    if {[regsub {_R$} $master {_L} faster] || [regsub {_L$} $master {_SL} faster]} {
+        return $faster
+    }
+    return ""
+}
+
 # SLEW AFTER THE LAST ROUTE
 # When the post-route ECO has to route every net again from the guides,
 # wires change after its rounds, and a slew can pass Liberty's 320 ps at
 # SS: clean build 2 read 335.5 ps at place5320/Y (a BUFx3 in RVT that drives
-# the four slices). The driver of every cell pin whose slew at SS is within
-# 20 ps of the limit or over it takes the LVT cell of the same function and
-# size, whose layout and pins are the same, so no wire changes. The database read is
-# the ECO stage's, with its extraction.
+# the four slices), and clean build 4 358.6 ps at wire8395/A behind a BUFx2
+# that was already LVT. The driver of every cell pin whose slew at SS is
+# within 20 ps of the limit or over it takes the LVT cell, and after the
+# last route (FLOW_SWAP_SETUP set) its next faster threshold. The database
+# read is the ECO stage's, with its extraction.
 set stage $::env(FLOW_SWAP_DB)
+set final_swap [expr {[info exists ::env(FLOW_SWAP_SETUP)] && $::env(FLOW_SWAP_SETUP)}]
 read_db [file join $build_dir $stage.odb]
 read_timing SS
 set_parasitics
@@ -40,7 +55,8 @@ foreach line [split $text \n] {
     }
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
     set master [[$driver getMaster] getName]
-    if {![regsub {_R$} $master {_L} faster]} continue
+    set faster [faster_master $master]
+    if {$faster eq "" || (!$final_swap && ![string match *_R $master])} continue
     set new [[ord::get_db] findMaster $faster]
     if {$new eq "NULL"} continue
     $driver swapMaster $new
@@ -48,4 +64,51 @@ foreach line [split $text \n] {
     incr swapped
 }
 puts "slew swaps: $swapped"
+if {!$final_swap} {
+    write_stage $stage
+    exit 0
+}
+
+# SETUP AFTER THE LAST ROUTE
+# The route from the guides can also leave a path that the rounds had
+# closed short of setup at SS: the base of clean build 4 read -55.3 ps from
+# u_ingress_port1 to scan_out[2], through a BUFx2 in RVT that drives a long
+# wire. The combinational cells of each failing path, worst first, take the
+# next faster threshold, one path at a time, until no path fails or a path
+# has no cell left to swap.
+
+set setup_swaps 0
+set stuck {}
+while 1 {
+    set path [lindex [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1] 0]
+    if {$path eq ""} break
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$endpoint in $stuck} break
+    set swapped_here 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name $pin]
+        set cut [string last / $name]
+        if {$cut < 0} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set faster [faster_master $master]
+        if {$faster eq ""} continue
+        set new [[ord::get_db] findMaster $faster]
+        if {$new eq "NULL"} continue
+        $inst swapMaster $new
+        puts [format "setup: %s %s -> %s (path to %s, %.1f ps)" [$inst getName] $master $faster $endpoint \
+            [get_property $path slack]]
+        incr swapped_here
+    }
+    incr setup_swaps $swapped_here
+    if {!$swapped_here} {
+        lappend stuck $endpoint
+    }
+}
+puts "setup swaps: $setup_swaps"
+report_worst_slack -max
+report_tns
 write_stage $stage
