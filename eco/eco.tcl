@@ -14,32 +14,54 @@ proc route_changed {from to} {
     run_session [file join $eco_dir route.tcl] $to [dict create ECO_ROUTE_FROM ${from}_all ECO_ROUTE_TO $to]
 }
 
-# EGRESS BUS
-# Pins, port buffers and repeaters on the base's routed top, then a detailed
-# route, so that the rounds time the new wires as extracted.
-run_session [file join $eco_dir egress.tcl] egress {}
-route_changed egress egress_routed
+set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+if {$resume ne "second"} {
+    # EGRESS BUS
+    # Pins, port buffers and repeaters on the base's routed top, then a detailed
+    # route, so that the rounds time the new wires as extracted.
+    run_session [file join $eco_dir egress.tcl] egress {}
+    route_changed egress egress_routed
 
-# TIMING ROUNDS
-# The flow's own rounds, run from a copy of flow/ beside a constraints
-# folder that holds the revision's SDC, because read_constraints reads the
-# folder next to the scripts.
+    # TIMING ROUNDS
+    # The flow's own rounds, run from a copy of flow/ beside a constraints
+    # folder that holds the revision's SDC, because read_constraints reads the
+    # folder next to the scripts.
+    foreach {from to corner mode} {
+        egress_routed eco_ff_func FF func
+        eco_ff_func eco_ff_shift FF shift
+        eco_ff_shift eco_ss_shift SS shift
+        eco_ss_shift eco_ss_func SS func
+    } {
+        run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
+            FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+    }
+
+    # ROUTING AND TIMING AFTER
+    # The rounds' nets are routed as the egress move was. The flow's ECO route
+    # then finds every net wired, writes the stage and times it at SS.
+    route_changed eco_ss_func eco_routed
+    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
+    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
+}
+
+# SECOND PASS
+# As the base's (flow/pse_top/eco.tcl): the rounds again on the routed
+# database, one more route from the guides, and the last swap, which also
+# takes cells on paths that miss setup to a faster threshold.
+# ECO_RESUME=second starts here from the saved eco.odb.
 foreach {from to corner mode} {
-    egress_routed eco_ff_func FF func
-    eco_ff_func eco_ff_shift FF shift
-    eco_ff_shift eco_ss_shift SS shift
-    eco_ss_shift eco_ss_func SS func
+    eco eco2_ff_func FF func
+    eco2_ff_func eco2_ff_shift FF shift
+    eco2_ff_shift eco2_ss_shift SS shift
+    eco2_ss_shift eco2_ss_func SS func
 } {
     run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
         FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
 }
-
-# ROUTING AND TIMING AFTER
-# The rounds' nets are routed as the egress move was. The flow's ECO route
-# then finds every net wired, writes the stage and times it at SS.
-route_changed eco_ss_func eco_routed
-run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
-run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
+route_changed eco2_ss_func eco2_routed
+run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
+run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_second [dict create FLOW_SWAP_DB eco \
+    FLOW_SWAP_SETUP 1]
 
 # FILL AND GDS
 run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]
