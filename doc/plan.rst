@@ -482,9 +482,9 @@ Flow
 
 ``make top-eco-rev`` builds the revision from the base's routed top (``build/pse_top/route.odb``) into ``build/pse_top_eco``, in openroad sessions of its own:
 
-1. ``eco/egress.tcl`` moves the pins (``eco/pins.tcl``), the port buffers and the register-side cells, adds the repeaters, legalizes them with every unchanged cell locked and routes the changed nets globally. It then times the egress paths at SS on the new guides with the revision's SDC (``eco/pse_top_func.sdc``, the base's functional SDC with the fabric delays raised) and stops if either kind misses.
-2. ``eco/egress.tcl`` also takes the wires off every net on a new, moved or resized cell, on an egress pin, or on a cell that abuts such a cell (within 0.3 um), and ``eco/route.tcl`` routes them in detail while every other net keeps its wires. With only the changed nets stripped, the router once stopped after 40 minutes with DRT-1231 on a scan enable pin beside the new repeaters, on a net that the ECO had not touched; the abutting cells' nets are stripped for that reason. Should the route still fail, ``eco/eco.tcl`` takes every signal wire off and routes the whole top again from the guides.
-3. The flow's four timing rounds (FF func, FF shift, SS shift, SS func) repair hold, setup and slew on extracted parasitics, run from a copy of ``flow/`` whose constraints folder names the revision's SDC.
-4. A second detailed route of the nets that the rounds touched (with the same fallback), the flow's ECO route for its timing report, and fill and GDS as in the base.
+1. ``eco/egress.tcl`` moves the pins (``eco/pins.tcl``), the port buffers and the register-side cells, adds the repeaters and legalizes them with every unchanged cell locked. It then takes every signal wire off, reads the revision's SDC (``eco/pse_top_func.sdc``, the base's functional SDC with the fabric delays raised) so that the clock nets stay on M4 and above, routes every net globally, times the egress paths at SS on the new guides and stops if either kind misses. Routed around the base's wires instead, 152 of the 2,517 repeater nets ran more than 30% longer than their run.
+2. ``eco/route.tcl`` routes the whole top in detail from those guides.
+3. The flow's four timing rounds (FF func, FF shift, SS shift, SS func) repair hold, setup and slew on extracted parasitics, run from a copy of ``flow/`` whose constraints folder names the revision's SDC. Every wire then comes off again for a route from the guides, the flow's ECO route times the result, and drivers near the slew limit take their LVT cell.
+4. When setup at SS or a slew still misses after that, a second pass, as in the base's post-route ECO: the four rounds again on the routed database, whose nets all have wires, and one more route from the guides. The last swap then takes slew drivers and the cells of paths that miss setup at SS to their next faster threshold of the same layout, and fill and GDS follow as in the base.
 
 ``make check-eco-changes`` counts the instances that the revision adds, moves, resizes or removes at each level against the base's database, with fill left out, and fails over 12% at the top or 5% in a slice, or on any register added or removed. ``make test-eco-changes`` shows it failing on a top with 13% of its cells moved and one new flop.

@@ -15,7 +15,7 @@ proc route_changed {from to} {
 }
 
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-if {$resume ne "second"} {
+if {$resume ne "swap"} {
     # EGRESS BUS
     # Pins, port buffers and repeaters on the base's routed top, then a detailed
     # route, so that the rounds time the new wires as extracted.
@@ -41,25 +41,32 @@ if {$resume ne "second"} {
     # then finds every net wired, writes the stage and times it at SS.
     route_changed eco_ss_func eco_routed
     run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
-    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
 }
 
+# SLEW
+# The flow's swap, which also notes in eco.short whether setup or slew still
+# misses. ECO_RESUME=swap starts here from the saved eco.odb.
+run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
+
 # SECOND PASS
-# As the base's (flow/pse_top/eco.tcl): the rounds again on the routed
-# database, one more route from the guides, and the last swap, which also
-# takes cells on paths that miss setup to a faster threshold.
-# ECO_RESUME=second starts here from the saved eco.odb.
-foreach {from to corner mode} {
-    eco eco2_ff_func FF func
-    eco2_ff_func eco2_ff_shift FF shift
-    eco2_ff_shift eco2_ss_shift SS shift
-    eco2_ss_shift eco2_ss_func SS func
-} {
-    run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
-        FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+# As the base's (flow/pse_top/eco.tcl): when the first pass ends short, the
+# rounds run again on the routed database and the top is routed from the
+# guides once more.
+if {[file exists [file join $build_dir eco.short]]} {
+    foreach {from to corner mode} {
+        eco eco2_ff_func FF func
+        eco2_ff_func eco2_ff_shift FF shift
+        eco2_ff_shift eco2_ss_shift SS shift
+        eco2_ss_shift eco2_ss_func SS func
+    } {
+        run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
+            FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+    }
+    route_changed eco2_ss_func eco2_routed
+    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
 }
-route_changed eco2_ss_func eco2_routed
-run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
+
+# LAST SWAP
 run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_second [dict create FLOW_SWAP_DB eco \
     FLOW_SWAP_SETUP 1]
 

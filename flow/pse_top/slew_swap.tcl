@@ -64,7 +64,22 @@ foreach line [split $text \n] {
     incr swapped
 }
 puts "slew swaps: $swapped"
+
+# After the first route the stage notes whether setup at SS or a slew
+# against Liberty's limit still misses ($stage.short), so that the caller
+# runs the second pass.
 if {!$final_swap} {
+    set_max_transition 320 [current_design]
+    set short_file [file join $build_dir $stage.short]
+    file delete $short_file
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slews [sta::max_slew_violation_count]
+    puts [format "after the swaps: setup %.2f ps at SS, %d pins over the slew limit" $setup_slack $slews]
+    if {$setup_slack < 0 || $slews > 0} {
+        set out [open $short_file w]
+        puts $out [format "setup %.2f ps, %d slews over" $setup_slack $slews]
+        close $out
+    }
     write_stage $stage
     exit 0
 }
