@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] session.tcl]
 # follows the last. Nets stripped by an earlier round are timed without
 # wires in the later ones, which reads them a little fast.
 set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] ? $::env(FLOW_ECO_RESUME) : ""}]
-if {$resume ne "swap"} {
+if {$resume ni {swap buffer}} {
     foreach {from to corner mode} {
         route eco_ff_func FF func
         eco_ff_func eco_ff_shift FF shift
@@ -27,36 +27,54 @@ if {$resume ne "swap"} {
     run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
 }
 
-# SLEW
-# Drivers near Liberty's slew limit after the route take their LVT cell,
-# whose layout is the same (flow/pse_top/slew_swap.tcl). The session notes
-# in eco.short whether setup or slew still misses. FLOW_ECO_RESUME=swap
-# starts here from the saved eco.odb.
-run_session slew_swap.tcl slew_swap [dict create FLOW_SWAP_DB eco]
+if {$resume ne "buffer"} {
+    # SLEW
+    # Drivers near Liberty's slew limit after the route take their LVT cell,
+    # whose layout is the same (flow/pse_top/slew_swap.tcl). The session notes
+    # in eco.short whether setup or slew still misses. FLOW_ECO_RESUME=swap
+    # starts here from the saved eco.odb.
+    run_session slew_swap.tcl slew_swap [dict create FLOW_SWAP_DB eco]
 
-# SECOND PASS
-# The rounds time the nets that an earlier round touched without wires, and
-# the route from the guides moves every wire, so the first pass can end
-# short: the base of clean build 4 read -55.3 ps of setup at SS and two
-# slews over the limit after it. Then the same rounds run again on the
-# routed database, whose nets all have wires, and every wire comes off for
-# one more route from the guides.
-if {[file exists [file join $build_dir eco.short]]} {
-    foreach {from to corner mode} {
-        eco eco2_ff_func FF func
-        eco2_ff_func eco2_ff_shift FF shift
-        eco2_ff_shift eco2_ss_shift SS shift
-        eco2_ss_shift eco2_ss_func SS func
-    } {
-        run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
-            FLOW_CORNER $corner FLOW_MODE $mode]
+    # SECOND PASS
+    # The rounds time the nets that an earlier round touched without wires, and
+    # the route from the guides moves every wire, so the first pass can end
+    # short: the base of clean build 4 read -55.3 ps of setup at SS and two
+    # slews over the limit after it. Then the same rounds run again on the
+    # routed database, whose nets all have wires, and every wire comes off for
+    # one more route from the guides.
+    if {[file exists [file join $build_dir eco.short]]} {
+        foreach {from to corner mode} {
+            eco eco2_ff_func FF func
+            eco2_ff_func eco2_ff_shift FF shift
+            eco2_ff_shift eco2_ss_shift SS shift
+            eco2_ss_shift eco2_ss_func SS func
+        } {
+            run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
+                FLOW_CORNER $corner FLOW_MODE $mode]
+        }
+        run_session strip_nets.tcl strip_second [dict create FLOW_STRIP_FROM eco2_ss_func \
+            FLOW_STRIP_TO eco2_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+        run_session eco_route.tcl eco_route_second [dict create FLOW_REPAIR_FROM eco2_ss_func_all]
     }
-    run_session strip_nets.tcl strip_second [dict create FLOW_STRIP_FROM eco2_ss_func \
-        FLOW_STRIP_TO eco2_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
-    run_session eco_route.tcl eco_route_second [dict create FLOW_REPAIR_FROM eco2_ss_func_all]
+
+    # LAST SWAP
+    # Slew drivers and the cells of paths that miss setup at SS take their next
+    # faster threshold of the same layout.
+    run_session slew_swap.tcl slew_swap_second [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]
 }
 
-# LAST SWAP
-# Slew drivers and the cells of paths that miss setup at SS take their next
-# faster threshold of the same layout.
-run_session slew_swap.tcl slew_swap_second [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]
+# SLEW BUFFERS
+# A pin still over the slew limit gets a buffer halfway along its net
+# (flow/pse_top/slew_buffer.tcl), and the top is routed once more from the
+# guides, with the last swap after it. FLOW_ECO_RESUME=buffer starts here
+# from the saved eco.odb.
+run_session slew_buffer.tcl slew_buffer [dict create FLOW_BUFFER_DB eco]
+set in [open [file join $build_dir eco_buffered.count]]
+set buffers [string trim [read $in]]
+close $in
+if {$buffers > 0} {
+    run_session strip_nets.tcl strip_buffered [dict create FLOW_STRIP_FROM eco_buffered \
+        FLOW_STRIP_TO eco_buffered_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+    run_session eco_route.tcl eco_route_buffered [dict create FLOW_REPAIR_FROM eco_buffered_all]
+    run_session slew_swap.tcl slew_swap_buffered [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]
+}

@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] session.tcl]
+
+# SLEW BUFFERS AFTER THE LAST SWAP
+# A pin whose extracted slew at SS is still over Liberty's 320 ps after the
+# last swap has a driver with no faster threshold left, and its wire is
+# longer than the rounds estimated: in clean build 4 place5838/A read
+# 326.5 ps at the end of a 161-um run from a BUFx12f in SLVT. Such a pin
+# gets a buffer of its own, halfway along the straight line from the
+# driver, and the caller routes the top again from the guides. The stage
+# written is eco_buffered, with the count in eco_buffered.count.
+set stage $::env(FLOW_BUFFER_DB)
+read_db [file join $build_dir $stage.odb]
+read_timing SS
+set_parasitics
+set_top_dont_use
+read_spef [file join $build_dir $stage.spef]
+set ::clock_tree_built 1
+read_constraints func 0
+
+set report [sta::redirect_string_begin]
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+puts $text
+
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
+set_global_routing_layer_adjustment M2-$routing_top($level) 0.25
+global_route -start_incremental
+
+set added 0
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set cut [string last / $pin]
+    set load [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$cut - 1}]]]]
+    if {$load eq "NULL"} continue
+    set iterm [$load findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr added
+    set buffer [odb::dbInst_create $block $master slew_buffer_$added]
+    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block slew_net_$added]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    puts "slew buffer: slew_buffer_$added on [$net getName] for $pin"
+}
+global_connect
+
+# Only the new buffers move while the legalizer runs.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+if {$added} {
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+puts "slew buffers: $added"
+set out [open [file join $build_dir eco_buffered.count] w]
+puts $out $added
+close $out
+write_stage eco_buffered
