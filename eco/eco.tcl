@@ -15,7 +15,7 @@ proc route_changed {from to} {
 }
 
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-if {$resume ne "swap"} {
+if {$resume ni {swap buffer}} {
     # EGRESS BUS
     # Pins, port buffers and repeaters on the base's routed top, then a detailed
     # route, so that the rounds time the new wires as extracted.
@@ -43,32 +43,50 @@ if {$resume ne "swap"} {
     run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
 }
 
-# SLEW
-# The flow's swap, which also notes in eco.short whether setup or slew still
-# misses. ECO_RESUME=swap starts here from the saved eco.odb.
-run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
+if {$resume ne "buffer"} {
+    # SLEW
+    # The flow's swap, which also notes in eco.short whether setup or slew still
+    # misses. ECO_RESUME=swap starts here from the saved eco.odb.
+    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap [dict create FLOW_SWAP_DB eco]
 
-# SECOND PASS
-# As the base's (flow/pse_top/eco.tcl): when the first pass ends short, the
-# rounds run again on the routed database and the top is routed from the
-# guides once more.
-if {[file exists [file join $build_dir eco.short]]} {
-    foreach {from to corner mode} {
-        eco eco2_ff_func FF func
-        eco2_ff_func eco2_ff_shift FF shift
-        eco2_ff_shift eco2_ss_shift SS shift
-        eco2_ss_shift eco2_ss_func SS func
-    } {
-        run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
-            FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+    # SECOND PASS
+    # As the base's (flow/pse_top/eco.tcl): when the first pass ends short, the
+    # rounds run again on the routed database and the top is routed from the
+    # guides once more.
+    if {[file exists [file join $build_dir eco.short]]} {
+        foreach {from to corner mode} {
+            eco eco2_ff_func FF func
+            eco2_ff_func eco2_ff_shift FF shift
+            eco2_ff_shift eco2_ss_shift SS shift
+            eco2_ss_shift eco2_ss_func SS func
+        } {
+            run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
+                FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
+        }
+        route_changed eco2_ss_func eco2_routed
+        run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
     }
-    route_changed eco2_ss_func eco2_routed
-    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
+
+    # LAST SWAP
+    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_second [dict create FLOW_SWAP_DB eco \
+        FLOW_SWAP_SETUP 1]
 }
 
-# LAST SWAP
-run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_second [dict create FLOW_SWAP_DB eco \
-    FLOW_SWAP_SETUP 1]
+# SLEW BUFFERS
+# As the base's: a buffer halfway along each net still over the slew limit,
+# then one more route from the guides and the last swap. ECO_RESUME=buffer
+# starts here from the saved eco.odb.
+run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco]
+set in [open [file join $build_dir eco_buffered.count]]
+set buffers [string trim [read $in]]
+close $in
+if {$buffers > 0} {
+    route_changed eco_buffered eco_buffered_routed
+    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_buffered [dict create \
+        FLOW_REPAIR_FROM eco_buffered_routed]
+    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_buffered [dict create FLOW_SWAP_DB eco \
+        FLOW_SWAP_SETUP 1]
+}
 
 # FILL AND GDS
 run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]
