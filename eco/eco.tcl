@@ -26,15 +26,7 @@ if {$resume ni {swap buffer}} {
     # The flow's own rounds, run from a copy of flow/ beside a constraints
     # folder that holds the revision's SDC, because read_constraints reads the
     # folder next to the scripts.
-    foreach {from to corner mode} {
-        egress_routed eco_ff_func FF func
-        eco_ff_func eco_ff_shift FF shift
-        eco_ff_shift eco_ss_shift SS shift
-        eco_ss_shift eco_ss_func SS func
-    } {
-        run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
-            FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
-    }
+    run_rounds egress_routed eco [file join $flow_copy pse_top eco_round.tcl]
 
     # ROUTING AND TIMING AFTER
     # The rounds' nets are routed as the egress move was. The flow's ECO route
@@ -54,15 +46,7 @@ if {$resume ne "buffer"} {
     # rounds run again on the routed database and the top is routed from the
     # guides once more.
     if {[file exists [file join $build_dir eco.short]]} {
-        foreach {from to corner mode} {
-            eco eco2_ff_func FF func
-            eco2_ff_func eco2_ff_shift FF shift
-            eco2_ff_shift eco2_ss_shift SS shift
-            eco2_ss_shift eco2_ss_func SS func
-        } {
-            run_session [file join $flow_copy pse_top eco_round.tcl] $to [dict create FLOW_REPAIR_FROM $from \
-                FLOW_REPAIR_TO $to FLOW_CORNER $corner FLOW_MODE $mode]
-        }
+        run_rounds eco eco2 [file join $flow_copy pse_top eco_round.tcl]
         route_changed eco2_ss_func eco2_routed
         run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_second [dict create FLOW_REPAIR_FROM eco2_routed]
     }

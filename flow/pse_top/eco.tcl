@@ -9,15 +9,7 @@ source [file join [file dirname [info script]] session.tcl]
 # wires in the later ones, which reads them a little fast.
 set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] ? $::env(FLOW_ECO_RESUME) : ""}]
 if {$resume ni {swap buffer}} {
-    foreach {from to corner mode} {
-        route eco_ff_func FF func
-        eco_ff_func eco_ff_shift FF shift
-        eco_ff_shift eco_ss_shift SS shift
-        eco_ss_shift eco_ss_func SS func
-    } {
-        run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
-            FLOW_CORNER $corner FLOW_MODE $mode]
-    }
+    run_rounds route eco
     # Every signal wire is then taken off and the top is routed again from the
     # guides. An incremental route of the touched nets stopped on a pin without
     # access point (DRT-1231) about 25 minutes in, in every earlier build, on
@@ -43,15 +35,7 @@ if {$resume ne "buffer"} {
     # routed database, whose nets all have wires, and every wire comes off for
     # one more route from the guides.
     if {[file exists [file join $build_dir eco.short]]} {
-        foreach {from to corner mode} {
-            eco eco2_ff_func FF func
-            eco2_ff_func eco2_ff_shift FF shift
-            eco2_ff_shift eco2_ss_shift SS shift
-            eco2_ss_shift eco2_ss_func SS func
-        } {
-            run_session eco_round.tcl $to [dict create FLOW_REPAIR_FROM $from FLOW_REPAIR_TO $to \
-                FLOW_CORNER $corner FLOW_MODE $mode]
-        }
+        run_rounds eco eco2
         run_session strip_nets.tcl strip_second [dict create FLOW_STRIP_FROM eco2_ss_func \
             FLOW_STRIP_TO eco2_ss_func_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
         run_session eco_route.tcl eco_route_second [dict create FLOW_REPAIR_FROM eco2_ss_func_all]

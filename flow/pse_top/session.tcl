@@ -52,6 +52,16 @@ proc run_repair {from to corner parasitics mode} {
         FLOW_CORNER $corner FLOW_PARASITICS $parasitics FLOW_MODE $mode]
 }
 
+# The four post-route timing rounds, from a stage into PREFIX_ff_func,
+# PREFIX_ff_shift, PREFIX_ss_shift and PREFIX_ss_func
+proc run_rounds {from prefix {script eco_round.tcl}} {
+    foreach {name corner mode} {ff_func FF func ff_shift FF shift ss_shift SS shift ss_func SS func} {
+        run_session $script ${prefix}_$name [dict create FLOW_REPAIR_FROM $from \
+            FLOW_REPAIR_TO ${prefix}_$name FLOW_CORNER $corner FLOW_MODE $mode]
+        set from ${prefix}_$name
+    }
+}
+
 # Global routing on the top's layers
 proc route_globally {congestion} {
     global routing_top level
