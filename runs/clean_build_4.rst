@@ -1,0 +1,69 @@
+Clean build 4: both revisions from the RTL with the reset registers
+==================================================================
+
+The RTL of d8345a9 registers every use of a reset synchronizer's output outside the flops that the reset clears (reset domains 1), so the top's netlist changed and both revisions were laid out again, from an empty build folder. The slice's RTL, constraints and flow did not change. NUM_CORES is 6. This build is not one untouched ``make signoff``: the first pass stopped twice, in the ECO revision's egress step and at the base's sign-off, and each stop was mended in the flow and the build resumed from the stage that changed, as recorded below.
+
+Timeline
+--------
+
+.. code-block:: text
+
+   08:26  make slice-final slice-views (commit 7c2d213; slice inputs equal to d8345a9's)
+   09:03  slice final.odb and GDS, 0 router violations
+   09:06  make signoff SIGNOFF_FLAGS=--record at 3429074 (RTL and flow of d8345a9)
+   09:11  top synthesis: 27,109 cells (7,062 flops, two more than before)
+   09:20  tree; 09:42 global route; 10:34 detailed route (49.7 min, 0 violations)
+   10:36  ECO revision: eco/egress.tcl stops at its global-route check
+          egress at SS, global route: outputs -34.9 ps, credits 48.9 ps
+   10:38  base: rounds (FF func, FF shift, SS shift, SS func), every wire off
+   11:33  base: route from the guides, 0 violations
+          func at SS after the ECO: worst slack max -55.30, min 8.60
+          slew swaps: 3 (RVT to LVT)
+   11:35  base final.odb and GDS; sign-off on it (below) fails slack and electrical
+   09:4x  SIGNOFF PASS pse_slice (3 cores, beside the top)
+
+pse_slice
+---------
+
+The slice's sign-off in the make passed with the figures of clean build 3: setup +122.3 ps at SS, hold +8.1 ps at FF, 54.0%, static IR drop 1.49% (est.), 37,242 placed cells, clock skew 32.4 ps, port skew 9.7 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS pse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ECO revision: egress step
+-------------------------
+
+eco/egress.tcl routed the changed nets globally around the base's wires. On this base 152 of the 2,517 repeater nets came out more than 30% longer than their run; egress_net_779 (fab_out1_flit[137]) ran 437 um of guides for a 125-um stage, and its last repeater drove 62 fF with a 593-ps slew, so the outputs missed by 34.9 ps. With every wire taken off and every net routed globally again (the revision's SDC read first, so that the clock nets keep to M4 and above), the outputs came to +114.9 ps but the credits to -6.4 ps. The credit path showed a second fault: the walk along an input's chain of single loads excluded the port buffer instead of the chain's last cell, so it stopped after the first cell, and fab_out0_credit's hold buffer and input buffer stayed at the old east pin, 115 um from credit_pending, with the input buffer driving that wire (167-ps slew). Both were mended in e94eb9f. On the same route.odb:
+
+.. code-block:: text
+
+   egress: 648 port buffers and 371 register-side cells moved, 1546 repeaters added
+   egress: 2565 cells new, moved or resized
+   longest run fab_out0_credit, 434.0 um in 4 stages
+   egress at SS, global route: outputs 96.5 ps, credits 43.2 ps
+
+``make top-eco-rev`` then started again at 11:25 from the base's route.odb.
+
+Base: first sign-off
+--------------------
+
+``signoff run signoff/pse_top.toml -j 6 --record`` in the make, on the first pass's final.odb, failed two checks (the make was stopped after them):
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 527 s
+         fail slew/func/SS: 2 pins over; worst wire8395/A 0.3586 ns (at most 0.32), place5838/A 0.3296 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 530 s
+         fail output_setup/func/SS: -0.029275 ns (at least 0), u_ingress_port1/entry[0][46]$_DFFE_PP_/QN to scan_out[2]
+
+The SS func round had seen both slews (351.3 and 335.3 ps) and a setup miss of -2.8 ps, and repaired them on nets that it then timed without wires. The route from the guides moved every wire, and the path to scan_out[2], through a BUFx2 (wire13340) that drives a long wire, ended 55 ps short before the slew swaps. A swap of the path's cells to faster thresholds alone, tried on a copy, gave +2.70 ps but left wire8395/A at 340 ps and place5838/A at 326 ps, because a BUFx2 in SLVT still cannot drive that wire.
+
+The post-route ECO therefore gained a second pass (853a9f4): the four rounds again on the routed database, whose nets all have wires, every wire off, one more route from the guides, and a last swap that takes slew drivers and the cells of paths that miss setup at SS to their next faster threshold. The ECO revision's flow got the same pass (2182ce5). The base resumed at the second pass from the saved eco.odb, with the make's command and ``FLOW_ECO_RESUME=second``; the first pass is unchanged, so a full run of the new flow gives the same database.
+
+.. code-block:: text
+
+   eco2_ff_func   func at FF: worst slack min 8.14; nothing to repair
+   eco2_ff_shift  shift at FF: min 7.63; 2 hold buffers, 4 nets to route again
+   eco2_ss_shift  shift at SS: min 11.08; nothing to repair
+   eco2_ss_func   func at SS: max -29.27; 2 buffers on 7 slew nets, 2 cells to LVT, 17 nets to route again

@@ -2,29 +2,30 @@
 
 Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It computes inclusive scans (FP32 add, INT32 add, signed min and max) over groups of up to 256 ranks by recursive doubling. Four identical hardened slices (`pse_slice`, M1-M5) sit under a top (`pse_top`, M1-M7) with dispatch, the descriptor and route tables and an AXI4-Lite slave. It is built in ASAP7 at 850 MHz, synthesized with OpenROAD-flow-scripts and laid out by our own OpenROAD Tcl stages. It comes in two revisions: the base, with 530-ps fabric budgets, and the I/O ECO revision, with 645-ps fabric budgets and the egress bus on the east half of the south edge.
 
-![pse_top layout, clean build 2](runs/pse_top.png)
+![pse_top layout, clean build 4](runs/pse_top.png)
 
-*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 2, whose database clean build 3 repeats byte for byte. Made by `flow/picture.py` from build/pse_top/final.odb. The ECO revision (top ECO revision 3, egress bus on the south edge) is in runs/pse_top_eco.png and the slice in runs/pse_slice.png.*
+*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 4 (build/pse_top/final.odb, flow of commit 3ef41e7). Made by `flow/picture.py`. The slice is in runs/pse_slice.png; runs/pse_top_eco.png is still the ECO revision of release 1.0 (top ECO revision 3).*
 
-**Status: release 1.0. Both revisions are signed off from one untouched `make signoff`.** One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit deb309d with an empty build folder (clean build 3, runs/clean_build_3.rst) built the slice, the base top and the ECO revision to GDS with no hand step, and gave SIGNOFF PASS at `pse_slice`, `pse_top` and `pse_top_eco`. The flow handled the router's DRT-1231 stops and the slew swaps by itself. Its layouts are byte for byte those of clean builds 1 and 2 and of top ECO revision 3 (the GDS files differ only in their date records), and so are the netlists, views and constraints that sign-off reads. The release runs (`--release`) of all three levels passed on those databases, at commit deb309d for the two tops (runs/release_1.rst): release 1.0 stands on them, with the figures in the table below. `make handoff` wrote every view of both revisions (runs/handoff_1.rst). Our scripts (`make check-targets check-scan check-flat`, and the targets of `make check-eco` on the revision) passed on clean build 3's layouts, run with the make's commands in sessions beside it; the make's own run of the base's scripts then passed as well (73 PASS, no FAIL), and its own check-eco had not ended at this commit.
+**Status: revision 1.1 in progress. The base is laid out again from the RTL with the reset registers; the ECO revision is not yet signed off on it.** The RTL now registers every use of a reset synchronizer's output outside the flops that the reset clears, so that the AXI slave's outputs and the register unit change only at clock edges (runs/reset_domains_1.rst). Both revisions were therefore laid out again in clean build 4 (runs/clean_build_4.rst), which is not one untouched `make signoff`: its first pass stopped in the ECO revision's egress step and at the base's sign-off, and the flow gained a full global route in the egress step, a second pass of the post-route rounds, a last swap to faster thresholds and a slew-buffer step, each resumed from the stage that changed. The base's final layout (setup +8.25 ps at SS in the flow's own timing, no slew over the limit) was in its sign-off run at this commit; the sign-off run on the layout before its last step (the slew buffer) failed only on one slew, place5838/A at 326.5 ps against 320 ps, with 28 checks passed. The ECO revision's second pass was still running when this README was last written, so the ECO revision is open (see below). Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) was signed off on the RTL before the reset registers and stands only for that RTL.
 
 Closed:
-- the specification, the review table, the protocol models, the reference model and the RTL of both levels, frozen;
-- the bench (12 runs), coverage, mutants and the proofs of the two mutants that survive the top's draw (`make formal`), in CI;
-- the slice: GDS, SIGNOFF PASS in both modes at 54% (13,490 um2 die, under the 14,290 um2 goal), and its release run;
-- the base top: GDS and SIGNOFF PASS from one untouched `make signoff` (clean build 3), with static IR drop at 0.78% (the M6 straps now cross the slices' centre lines) and port skew at 32.0 ps (the fabric input branches lost their lead), and its release run;
-- our scripts on both revisions of clean build 3: slice outline, channels, SLVT share, the flat clock tree (insertion and skew, both modes, SS and FF), the idle-power ratio (measured in one pass), flat timing in all four scenes, the scan shift, the placed-cell count and the ECO instance count;
-- the ECO revision (fabric budgets at 645 ps, egress bus on the east half of the south edge): GDS and SIGNOFF PASS from the same untouched `make signoff`, and PASS with `--release` on the same database (top ECO revision 3), with its frozen table (clock tree, outline, logic and every other pin kept) and equivalence with the frozen RTL; 6.84% of the top's instances added, moved or resized (limit 12%), none of the slice's, no flop added; our scripts on it (channels, SLVT share, flat clock tree, idle-power ratio, flat timing at 645 ps, scan shift, instance count);
-- the hand-off views of both revisions (`make handoff`, hand-off 1), and the integration note's pin, chain, clock and power tables, printed again from clean build 2 (equal to clean build 3) and top ECO revision 3;
-
+- the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits and credit grants), the review table, the protocol models, the reference model and the RTL of both levels;
+- the bench (12 runs, `reset_edges` among them, and the reset test's second seed as an extra bench for coverage and mutants), coverage, mutants, the proofs of the two mutants that survive the top's draw (`make formal`) and the reset-domain check (`make reset-domains`), in CI;
+- the slice: unchanged, GDS and SIGNOFF PASS again in clean build 4 with the figures of release 1.0;
 Open:
-- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in the base against the statement's "about 114,000".
+- the base's sign-off and our scripts on its final layout (running at this commit);
+- the ECO revision on the RTL with the reset registers: clean build 4's first pass ended at -53.5 ps of setup at SS after its last route (the egress step now routes every net globally again, which moved the base's wires), and its second pass had not ended; it has no sign-off and no run of our scripts on this RTL;
+- the hand-off views, the integration note's pin, chain, clock and power tables and the release runs, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
+- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in release 1.0 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
-- the flat clock skew at SS is 98.4 ps in the base and 96.7 ps in the ECO revision, against 100 ps; the top's hold at FF is +2.0 ps (base) and +5.0 ps (ECO);
-- every top route stops twice on DRT-1231, on the same two pins each time, before the route from the guides: six attempts of about 28 minutes in a `make signoff` that lead nowhere (the base flow is frozen, so it stays);
-- 46% of the egress bus runs on M2/M3; eco/egress.tcl repeats the held-cell legalization of flow/pse_top/eco_round.tcl, and eco/route.tcl has the shape of flow/pse_top/eco_route.tcl (the base flow is frozen);
-- the hand-off views were not timed again against the layouts, and their LEF and GDS were not compared by a check of ours.
+- the reset registers are single flops behind the reset synchronizers, like the design's other reset fan-out registers, so a reset asserted within a flop's setup window can leave that flop metastable for part of a cycle;
+- the AXI-reset half of the fix is shown by the structural check alone: in zero-delay RTL simulation the register unit's state bits always change together, so no run shows that hang, and gate-level and timed simulation of the new registers was not run beyond sign-off's own gatesim;
+- in zero-delay RTL simulation axi_clk comes from a flop and lags clk by delta cycles, so at one boundary a route write answered just in time reads SLVERR in simulation where the timed netlist answers OKAY (the write is performed either way);
+- a descriptor or route table write that the register unit had already issued when rst_n falls is kept although it is answered SLVERR (interface, Resets);
+- the bench's fabric model grants egress credits three cycles after the core reset ends, earlier than the interface now allows (after the engine's first fab_inN_credit pulse); the RTL keeps those credits in the bench's timing;
+- the bench's new `reset_edges` test repeats the shape of an existing master loop of the testbench, which was left unchanged;
+- 46% of the egress bus ran on M2/M3 in release 1.0; eco/route.tcl has the shape of flow/pse_top/eco_route.tcl.
 
 ## Targets and measured results
 
