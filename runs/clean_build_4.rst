@@ -20,7 +20,7 @@ Timeline
           func at SS after the ECO: worst slack max -55.30, min 8.60
           slew swaps: 3 (RVT to LVT)
    11:35  base final.odb and GDS; sign-off on it (below) fails slack and electrical
-   09:4x  SIGNOFF PASS pse_slice (3 cores, beside the top)
+   09:44  SIGNOFF PASS pse_slice (3 cores, beside the top)
 
 pse_slice
 ---------
@@ -67,3 +67,76 @@ The post-route ECO therefore gained a second pass (853a9f4): the four rounds aga
    eco2_ff_shift  shift at FF: min 7.63; 2 hold buffers, 4 nets to route again
    eco2_ss_shift  shift at SS: min 11.08; nothing to repair
    eco2_ss_func   func at SS: max -29.27; 2 buffers on 7 slew nets, 2 cells to LVT, 17 nets to route again
+
+The second pass's route from the guides ended at -21.45 ps (func at SS), and the last swap took 21 cells on the paths to scan_out[2] and u_regs/host_rdata[11] to faster thresholds (+6.19 ps, TNS 0) and three slew drivers. The sign-off run on that layout (after its finish stage) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 420 s
+         fail slew/func/SS: 1 pins over; worst place5838/A 0.3265 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 423 s
+   PASS  drc          3 of 3 items passed, 3249 s
+   SIGNOFF FAIL pse_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+place5838/A sits at the end of net8352, a 161-um run from wire8352 (a BUFx12f, by then in SLVT) whose routed wire is longer than either estimate shows: placement estimates read it under the limit, and a repair on the guides' estimates stopped on RSZ-0074. flow/pse_top/slew_buffer.tcl (2eed7df) puts a buffer halfway along each net that is still over the limit after the last swap, and the top is routed from the guides once more. The base resumed at that step (``FLOW_ECO_RESUME=buffer``, with the flow of 2eed7df):
+
+.. code-block:: text
+
+   slew buffer: slew_buffer_1 on net8352 for place5838/A
+   eco_route_buffered: 60.3 min, 0 violations
+   func at SS after the ECO: worst slack max 8.25, min 14.41, tns max 0.00
+   slew swaps: 0, setup swaps: 0
+
+Base: sign-off
+--------------
+
+``signoff run signoff/pse_top.toml -j 6 --record`` on the final database (14:06 to 14:45, beside the ECO revision's second pass):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 394 s
+   PASS  slack        42 of 42 items passed, 396 s
+   PASS  lvs          7 of 7 items passed, 649 s
+   PASS  gatesim      24 of 24 items passed, 1116 s
+   PASS  ir           2 of 2 items passed, 1203 s
+   PASS  mutants      2 of 2 items passed, 1915 s
+   PASS  drc          3 of 3 items passed, 2495 s
+   SIGNOFF PASS pse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (report.json, renewed in runs/signoff.csv), against clean build 3 on the RTL before the reset registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build 3 (deb309d)
+     - clean build 4
+   * - setup at SS
+     - +6.8 ps
+     - +8.2 ps
+   * - hold at FF
+     - +2.0 ps (shift)
+     - +6.8 ps (func), +7.4 ps (shift)
+   * - port skew
+     - 32.0 ps
+     - 53.1 ps (limit 58.8 ps)
+   * - clock skew (sign-off)
+     - 89.0 ps
+     - 94.2 ps
+   * - static IR drop
+     - 0.78% (est.)
+     - 0.78% (est.)
+   * - power on the workload
+     - 182.9 mW (est.)
+     - 182.9 mW (est.)
+   * - placed cells, utilization
+     - 35,773, 73.5%
+     - 35,444, 73.4%
+   * - synthesized cells
+     - 27,107
+     - 27,109
+   * - lines, branches, mutants
+     - 99.7%, 98.6%, 29 of 30 and 19 of 20
+     - 99.75%, 98.6%, 29 of 30 and 19 of 20
+
+The port skew rose from 32.0 to 53.1 ps: the three routes from the guides moved the fabric ports' clock and data wires, and nothing in the flow holds that figure. It is the tightest margin of this base.
