@@ -140,3 +140,50 @@ Figures (report.json, renewed in runs/signoff.csv), against clean build 3 on the
      - 99.75%, 98.6%, 29 of 30 and 19 of 20
 
 The port skew rose from 32.0 to 53.1 ps: the three routes from the guides moved the fabric ports' clock and data wires, and nothing in the flow holds that figure. It is the tightest margin of this base.
+
+Base: our scripts
+-----------------
+
+``make -k check-targets check-scan check-flat`` on the final layouts and that sign-off run (14:46 to 15:22): 73 PASS lines, no FAIL, exit 0. Excerpt:
+
+.. code-block:: text
+
+   PASS channel/lower            11.664 um between u_slice2 and u_slice3 (above 0, at most 12.0 um)
+   PASS engine                   11.2% SLVT, 20599 of 184412 cells, four slices and the top (at most 35.0%)
+   PASS func/SS/insertion/clk    latest 581.4 ps at u_slice0/u_egress.queue_payload[6][36]$_DFFE_PP_/CLK, mean 552.1 ps, 30941 registers (23992 in slices) (at most 600.0 ps)
+   PASS func/SS/skew/clk         94.9 ps, earliest 486.5 ps at u_clock_reset/divided$_DFF_P_/CLK (at most 100.0 ps)
+   PASS func/SS/insertion/axi_clk latest 685.4 ps at u_axi_slave/host_wdata[14]$_DFFE_PP_/CLK, mean 683.4 ps, 113 registers (0 in slices) (at most 715.0 ps)
+   PASS func/FF/skew/clk         64.4 ps, earliest 313.3 ps at u_clock_reset/divided$_DFF_P_/CLK (at most 100.0 ps)
+   PASS engine/idle_ratio        2.8%, idle 2.872 mW over workload 101.5 mW (at most 15.0%)
+   PASS pse_top/coverage         31045 scan flops, 0 on no chain, 0 on two (every scan flop on exactly one chain)
+   PASS func/SS/setup            worst 8.2 ps, total negative 0.0 ps (worst at least 0 ps)
+   PASS func/FF/hold             worst 7.5 ps, total negative 0.0 ps (worst at least 0 ps)
+   PASS func/FF/boundary_hold    11.3 ps, u_egress_port0/slice_credit$_DFF_P_/QN to u_slice0/u_egress.credit_in$_SDFF_PN0_/D (worst at least 0 ps)
+   PASS shift/FF/hold            worst 9.6 ps, total negative 0.0 ps (worst at least 0 ps)
+
+The AXI tree has 113 registers (112 before), axi_core_reset_n being the new one, and the top has 31,045 scan flops (31,043 before), the two new reset registers among them.
+
+ECO revision
+------------
+
+``make top-eco-rev`` (from 11:25, with the egress step of e94eb9f and the flow copied at its start) ran the first pass to its end: egress route from the guides (61.8 min, 0 violations), rounds (func at FF hold -4.63 ps, 151 hold buffers; shift at FF -8.94 ps, 11 hold buffers; func at SS -272.5 ps with a worst slew of 930 ps, 74 buffers on 87 slew nets and 66 resized cells, +5.1 ps by the repair's own estimate), a route from the guides, and its ECO route at SS: worst slack max -53.50, min 23.84, tns -289.08. Its GDS was written at 13:57, and the make then ended with an error whose cause its logs do not show. The full global route of the egress step had moved most of the base's wires, so the rounds had far more to repair than in release 1.0.
+
+It resumed at 13:57 with the flow of bb18b9d copied into its folder (``ECO_RESUME=swap``):
+
+.. code-block:: text
+
+   slew_swap        after the swaps: setup -53.34 ps at SS, 92 pins over the slew limit
+   eco2_ff_func     func at FF: min 5.30; 1 hold buffer
+   eco2_ss_func     func at SS: max -53.34; 40 buffers on 52 slew nets, 4 resized, +5.1 ps estimated
+   eco_route_second func at SS after the ECO: worst slack max -32.34, min 25.34, tns -77.48
+   slew_swap_second slew swaps: 32, setup swaps: 32, worst slack max 4.20
+   slew_buffer      slew buffers: 20
+   15:00            route from the guides of the buffered revision started
+
+That route and everything after it (the last swap, fill and GDS, sign-off, ``make check-eco``) had not ended when this record was written. The revision therefore has no sign-off and no run of our scripts on the new RTL, and its stages under build/pse_top_eco are where the next run resumes (``ECO_RESUME=buffer`` repeats the slew-buffer step on eco.odb).
+
+Not done
+--------
+
+- No full ``make signoff`` of the final commit: the base's last three steps ran resumed. The first steps are unchanged and the thread count is fixed, so a full run should give the same databases, but that was not shown.
+- No ``--release`` run, no ``make handoff``, and no reprint of the integration note's tables from clean build 4.

@@ -1,11 +1,11 @@
 name,figure,value
 pse_slice,bench_combine_gbps,435.19
-pse_slice,bench_cycles,7877
-pse_slice,bench_idle_end_ns,10782.7
-pse_slice,bench_idle_start_ns,8682.41
+pse_slice,bench_cycles,7878
+pse_slice,bench_idle_end_ns,10783.9
+pse_slice,bench_idle_start_ns,8683.58
 pse_slice,bench_unsteered_combine_gbps,321.99
-pse_slice,bench_workload_end_ns,8838.82
-pse_slice,bench_workload_start_ns,8538.94
+pse_slice,bench_workload_end_ns,8839.99
+pse_slice,bench_workload_start_ns,8540.11
 pse_slice,bench_workload_window_cycles,256
 pse_slice,cell_area_um2,5276.4
 pse_slice,core_area_um2,13045
@@ -20,26 +20,26 @@ pse_slice,synth_cells,36219
 pse_slice,timed_endpoints,25030
 pse_slice,wire_length_um,220731
 pse_top,bench_combine_gbps,435.19
-pse_top,bench_cycles,7877
-pse_top,bench_idle_end_ns,10782.7
-pse_top,bench_idle_start_ns,8682.41
+pse_top,bench_cycles,7878
+pse_top,bench_idle_end_ns,10783.9
+pse_top,bench_idle_start_ns,8683.58
 pse_top,bench_unsteered_combine_gbps,321.99
-pse_top,bench_workload_end_ns,8838.82
-pse_top,bench_workload_start_ns,8538.94
+pse_top,bench_workload_end_ns,8839.99
+pse_top,bench_workload_start_ns,8540.11
 pse_top,bench_workload_window_cycles,256
-pse_top,cell_area_um2,5492.23
+pse_top,cell_area_um2,5406.32
 pse_top,core_area_um2,82122
 pse_top,die_area_um2,83233.4
 pse_top,excepted_endpoints,32
 pse_top,exceptions,7
-pse_top,hold_slack_ns,0.002043
+pse_top,hold_slack_ns,0.006804
 pse_top,max_delays_ns,1
 pse_top,period_ns,1.1765
-pse_top,power_mw,182.894
-pse_top,setup_slack_ns,0.006769
-pse_top,synth_cells,27107
-pse_top,timed_endpoints,31481
-pse_top,wire_length_um,469862
+pse_top,power_mw,182.922
+pse_top,setup_slack_ns,0.008249
+pse_top,synth_cells,27109
+pse_top,timed_endpoints,31489
+pse_top,wire_length_um,467265
 pse_top_eco,bench_combine_gbps,435.19
 pse_top_eco,bench_cycles,7877
 pse_top_eco,bench_idle_end_ns,10782.7

@@ -6,19 +6,21 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 4 (build/pse_top/final.odb, flow of commit 3ef41e7). Made by `flow/picture.py`. The slice is in runs/pse_slice.png; runs/pse_top_eco.png is still the ECO revision of release 1.0 (top ECO revision 3).*
 
-**Status: revision 1.1 in progress. The base is laid out again from the RTL with the reset registers; the ECO revision is not yet signed off on it.** The RTL now registers every use of a reset synchronizer's output outside the flops that the reset clears, so that the AXI slave's outputs and the register unit change only at clock edges (runs/reset_domains_1.rst). Both revisions were therefore laid out again in clean build 4 (runs/clean_build_4.rst), which is not one untouched `make signoff`: its first pass stopped in the ECO revision's egress step and at the base's sign-off, and the flow gained a full global route in the egress step, a second pass of the post-route rounds, a last swap to faster thresholds and a slew-buffer step, each resumed from the stage that changed. The base's final layout (setup +8.25 ps at SS in the flow's own timing, no slew over the limit) was in its sign-off run at this commit; the sign-off run on the layout before its last step (the slew buffer) failed only on one slew, place5838/A at 326.5 ps against 320 ps, with 28 checks passed. The ECO revision's second pass was still running when this README was last written, so the ECO revision is open (see below). Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) was signed off on the RTL before the reset registers and stands only for that RTL.
+**Status: revision 1.1 in progress. The base and the slice are signed off on the RTL with the reset registers; the ECO revision is not yet.** The RTL now registers every use of a reset synchronizer's output outside the flops that the reset clears, so that the AXI slave's outputs and the register unit change only at clock edges (runs/reset_domains_1.rst). Both revisions were therefore laid out again in clean build 4 (runs/clean_build_4.rst), which is not one untouched `make signoff`: its first pass stopped in the ECO revision's egress step and at the base's sign-off, and the flow gained a full global route in the egress step, a second pass of the post-route rounds, a last swap to faster thresholds and a slew-buffer step, each resumed from the stage that changed. The base's final layout gave SIGNOFF PASS at pse_top (29 checks), and the slice's gave SIGNOFF PASS with the figures of release 1.0. The ECO revision's third route was still running when this README was last written, so it has no sign-off on this RTL (see Open). Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) was signed off on the RTL before the reset registers and stands only for that RTL.
 
 Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits and credit grants), the review table, the protocol models, the reference model and the RTL of both levels;
 - the bench (12 runs, `reset_edges` among them, and the reset test's second seed as an extra bench for coverage and mutants), coverage, mutants, the proofs of the two mutants that survive the top's draw (`make formal`) and the reset-domain check (`make reset-domains`), in CI;
 - the slice: unchanged, GDS and SIGNOFF PASS again in clean build 4 with the figures of release 1.0;
+- the base top on the new RTL: GDS and SIGNOFF PASS in clean build 4 (setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% est., port skew 53.1 ps), and our scripts on it (`make check-targets check-scan check-flat`: 73 PASS, no FAIL), the idle-power ratio measured in one pass;
 Open:
-- the base's sign-off and our scripts on its final layout (running at this commit);
-- the ECO revision on the RTL with the reset registers: clean build 4's first pass ended at -53.5 ps of setup at SS after its last route (the egress step now routes every net globally again, which moved the base's wires), and its second pass had not ended; it has no sign-off and no run of our scripts on this RTL;
-- the hand-off views, the integration note's pin, chain, clock and power tables and the release runs, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
+- the ECO revision on the RTL with the reset registers: in clean build 4 its first pass ended at -53.3 ps of setup at SS with 92 pins over the slew limit (the egress step now routes every net globally again, which moved the base's wires), its second pass and last swap brought setup to +4.2 ps with 20 pins still over the limit, and its slew-buffer route was still running; it has no sign-off and no run of our scripts on this RTL. Its saved stages under build/pse_top_eco let it resume (`ECO_RESUME=buffer`);
+- the hand-off views, the integration note's pin, chain, clock and power tables and the `--release` runs, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in release 1.0 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
+- the base's port skew is 53.1 ps against 58.8 ps (32.0 ps in release 1.0), after three routes from the guides, and its flat clock skew at SS 94.9 ps against 100 ps;
+- clean build 4 is a resumed build: a full `make signoff` of this commit was not run, so that its stages repeat the resumed ones is argued from the unchanged first steps and the fixed thread count, not shown;
 - the reset registers are single flops behind the reset synchronizers, like the design's other reset fan-out registers, so a reset asserted within a flop's setup window can leave that flop metastable for part of a cycle;
 - the AXI-reset half of the fix is shown by the structural check alone: in zero-delay RTL simulation the register unit's state bits always change together, so no run shows that hang, and gate-level and timed simulation of the new registers was not run beyond sign-off's own gatesim;
 - in zero-delay RTL simulation axi_clk comes from a flop and lags clk by delta cycles, so at one boundary a route write answered just in time reads SLVERR in simulation where the timed netlist answers OKAY (the write is performed either way);
@@ -29,30 +31,30 @@ Weaknesses that pass but are listed:
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. Clean build 3 is the untouched `make signoff` at commit deb309d; its layouts are byte for byte those of clean builds 1 and 2 (commits a4d91f7 and 442bf62 made their flows), so the release runs made on those builds stand for it; its ECO revision is byte for byte top ECO revision 3 (flow commit 442bf62), whose figures the ECO column gives. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both revisions.
+Figures name the run that made them (records in `runs/`, table in runs/runs.rst) and the commit whose RTL and flow made them. The base column is clean build 4: the RTL of d8345a9 (the reset registers) with the flow as of 2eed7df, in which the base resumed at its last ECO step (runs/clean_build_4.rst). The ECO column is release 1.0's revision (top ECO revision 3, flow 442bf62), laid out from the RTL before the reset registers, and stands only for that RTL. "est." marks a figure that rests on the typical-only SRAM models. The slice is the same in both.
 
-| target | limit | base revision | ECO revision | run | commit |
+| target | limit | base, clean build 4 (RTL with the reset registers) | ECO revision, release 1.0 (RTL before them) | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release`; top: PASS, and PASS with `--release` (30 checks) | PASS, and PASS with `--release` (31 checks, frozen included) | clean build 3, slice release 1, top release 1; clean build 3 and top ECO revision 3, top ECO release 1 | deb309d (layouts equal to a4d91f7's and 442bf62's builds); 442bf62 (ECO layout), deb309d (release runs) |
-| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +6.8 ps at SS, hold +2.0 ps at FF, func and shift | setup +5.6 ps at SS, hold +5.0 ps at FF | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | clean build 3 | deb309d |
-| top channels | at most 12 um | 11.664 and 10.776 um | 11.664 and 10.776 um | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| SLVT share | at most 35% of cells | engine 11.1% (slice 13.8%, top 0%) | engine 11.0% | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 583.5 ps on clk, 675.7 ps on axi_clk; skew 98.4 ps on clk; at FF 64.3 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 32.0 ps | 32.0 ps | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| flat timing | both levels, both modes, SS and FF | all four scenes pass: setup +6.8 ps at SS, hold +27.8 ps at SS and +6.4 ps at FF (shift), across the slice boundary hold +16.5 ps at FF | all four scenes pass at 645 ps: setup +10.8 ps at SS, hold +5.0 ps at FF, boundary hold +9.0 ps at FF | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| idle power | at most 15% of full load | 2.7%: standard cells idle 2.739 mW over 101.5 mW on the workload, engine (est.) | 2.6%: 2.752 mW over 104.7 mW (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| power |  | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| sign-off | SIGNOFF PASS | slice: PASS; top: PASS (29 checks); no `--release` run yet | PASS, and PASS with `--release` (31 checks, frozen included); not yet remade on the new RTL | clean build 4; top ECO revision 3, top ECO release 1 | 2eed7df (base), 7c2d213 (slice inputs); 442bf62, deb309d |
+| core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +8.2 ps at SS, hold +6.8 ps at FF (func), +7.4 ps (shift) | setup +5.6 ps at SS, hold +5.0 ps at FF | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| slice utilization, outline | 54%; die at most 14,290 um2 | 54.0% routed, 100.656 x 129.6 um core (1:1.29), 13,490 um2 die | the base's slice | clean build 4 | 7c2d213 |
+| top channels | at most 12 um | 11.664 and 10.776 um | 11.664 and 10.776 um | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| SLVT share | at most 35% of cells | engine 11.2% (slice 13.8%, top 0.1%) | engine 11.0% | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| insertion delay, skew (flat) | 600 ps on clk, 715 ps on axi_clk; 100 ps | at SS: 581.4 ps on clk, 685.4 ps on axi_clk; skew 94.9 ps on clk; at FF 64.4 ps | at SS: 583.0 ps on clk, 677.1 ps on axi_clk; skew 96.7 ps on clk; at FF 62.8 ps (shift) | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| port skew | 5% of the period (58.8 ps) | slice 9.7 ps; top 53.1 ps | 32.0 ps | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| static IR drop | 1.5% | slice 1.49% (est.); top 0.78% (est.) | 0.86% (est.) | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| flat timing | both levels, both modes, SS and FF | all four scenes pass: setup +8.2 ps at SS, hold +21.4 ps at SS and +7.5 ps at FF (func), +9.6 ps at FF (shift), across the slice boundary hold +11.3 ps at FF | all four scenes pass at 645 ps: setup +10.8 ps at SS, hold +5.0 ps at FF, boundary hold +9.0 ps at FF | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| idle power | at most 15% of full load | 2.8%: standard cells idle 2.872 mW over 101.5 mW on the workload, engine (est.) | 2.6%: 2.752 mW over 104.7 mW (est.) | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| power |  | top 182.9 mW, slice 37.97 mW on the workload at TT (est.) | top 186.1 mW (est.) | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
 | ECO instances changed | at most 12% of the top, 5% of a slice |  | 6.84% of the top (1,905 added, 1,041 moved, 13 resized), 0% of the slice, no flop added | top ECO revision 3 | 442bf62 |
-| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on the command's draw of windows, clean | 0 judged markers, clean | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| equivalence | final netlist to RTL | slice and top pass | pass against the frozen RTL | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.7%, 98.6% | engine 99.7%, 98.6% | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | clean build 3; formal 1 | deb309d; a86b44d (proofs) |
-| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,043 scan flops each on one chain, every pattern through with no unknown bit | the same, through the revision's chains | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
-| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,773 top, 184,741 in the engine; synthesized: 36,219 per slice, 27,107 top | 37,309 top, 186,277 in the engine | clean build 3; top ECO revision 3 | deb309d; 442bf62 |
+| DRC, LVS | clean | slice: 0, clean; top: 0 judged markers on the command's draw of windows, clean | 0 judged markers, clean | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| equivalence | final netlist to RTL | slice and top pass | pass against the RTL before the reset registers | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| coverage | 90% of lines and branches | slice 100%, 100%; engine 99.75%, 98.6% | engine 99.7%, 98.6% | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30, 20 of 20; top 29 of 30, 19 of 20, the two survivors proved equivalent | 29 of 30, 19 of 20 | clean build 4; formal 1 | 2eed7df; a86b44d (proofs) |
+| scan | every scan flop on one chain; patterns shift through | all 2 slice and 8 top chains: 31,045 scan flops each on one chain, every pattern through with no unknown bit | 31,043 scan flops, the same, through the revision's chains | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
+| cells | about 114,000 placed in the engine; estimates 25,000 per slice, 14,000 top | placed: 37,242 per slice, 35,444 top, 184,412 in the engine; synthesized: 36,219 per slice, 27,109 top | 37,309 top, 186,277 in the engine | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
 
 ## Building each revision
 
