@@ -4,7 +4,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 ![pse_top layout, clean build 4](runs/pse_top.png)
 
-*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 4 (build/pse_top/final.odb, flow of commit 3ef41e7). Made by `flow/picture.py`. The slice is in runs/pse_slice.png; runs/pse_top_eco.png is still the ECO revision of release 1.0 (top ECO revision 3).*
+*The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from clean build 4 (build/pse_top/final.odb, flow of commit 2eed7df). Made by `flow/picture.py`. The slice is in runs/pse_slice.png; runs/pse_top_eco.png is still the ECO revision of release 1.0 (top ECO revision 3).*
 
 **Status: revision 1.1 in progress. The base and the slice are signed off on the RTL with the reset registers; the ECO revision is not yet.** The RTL now registers every use of a reset synchronizer's output outside the flops that the reset clears, so that the AXI slave's outputs and the register unit change only at clock edges (runs/reset_domains_1.rst). Both revisions were therefore laid out again in clean build 4 (runs/clean_build_4.rst), which is not one untouched `make signoff`: its first pass stopped in the ECO revision's egress step and at the base's sign-off, and the flow gained a full global route in the egress step, a second pass of the post-route rounds, a last swap to faster thresholds and a slew-buffer step, each resumed from the stage that changed. The base's final layout gave SIGNOFF PASS at pse_top (29 checks), and the slice's gave SIGNOFF PASS with the figures of release 1.0. The ECO revision's third route was still running when this README was last written, so it has no sign-off on this RTL (see Open). Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) was signed off on the RTL before the reset registers and stands only for that RTL.
 
@@ -12,11 +12,12 @@ Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits and credit grants), the review table, the protocol models, the reference model and the RTL of both levels;
 - the bench (12 runs, `reset_edges` among them, and the reset test's second seed as an extra bench for coverage and mutants), coverage, mutants, the proofs of the two mutants that survive the top's draw (`make formal`) and the reset-domain check (`make reset-domains`), in CI;
 - the slice: unchanged, GDS and SIGNOFF PASS again in clean build 4 with the figures of release 1.0;
-- the base top on the new RTL: GDS and SIGNOFF PASS in clean build 4 (setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% est., port skew 53.1 ps), and our scripts on it (`make check-targets check-scan check-flat`: 73 PASS, no FAIL), the idle-power ratio measured in one pass;
+- the base top on the new RTL: GDS and SIGNOFF PASS in clean build 4 (setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% est., port skew 53.1 ps), and our scripts on it (`make check-targets check-scan check-flat`: 73 PASS, no FAIL), the idle-power ratio measured in one pass.
+
 Open:
 - the ECO revision on the RTL with the reset registers: in clean build 4 its first pass ended at -53.3 ps of setup at SS with 92 pins over the slew limit (the egress step now routes every net globally again, which moved the base's wires), its second pass and last swap brought setup to +4.2 ps with 20 pins still over the limit, and its slew-buffer route was still running; it has no sign-off and no run of our scripts on this RTL. Its saved stages under build/pse_top_eco let it resume (`ECO_RESUME=buffer`);
 - the hand-off views, the integration note's pin, chain, clock and power tables and the `--release` runs, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
-- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,741 placed cells in release 1.0 against the statement's "about 114,000".
+- the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,412 placed cells in clean build 4 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
 - the base's port skew is 53.1 ps against 58.8 ps (32.0 ps in release 1.0), after three routes from the guides, and its flat clock skew at SS 94.9 ps against 100 ps;
@@ -67,7 +68,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan and scan check, and the mutant proofs |
+| `make test` | the CI suite (`.ci/run` calls it): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan and scan check, the mutant proofs and the reset-domain check |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make unit` | the combine lane's unit test against the host's IEEE arithmetic |
 | `make xprop` | the four-state Icarus run |
@@ -75,6 +76,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 | `make check-targets check-flat check-scan` | our own scripts on the base's final layouts and sign-off runs: outline, channels, SLVT share, placed cells, flat clock tree, idle-power ratio, flat timing, scan shift |
 | `make check-eco`, `make check-eco-changes`, `make test-eco-changes` | our scripts on the ECO revision, its instance count against the base, and that count seen to fail on a bad top |
 | `make formal` | the proofs of the top's two surviving mutants (SymbiYosys; in CI) |
+| `make reset-domains` | the check that every reset synchronizer output reaches logic outside its own domain only through a register on that logic's clock (Yosys; in CI) |
 | `make pictures` | the layout pictures in runs/ from the final databases |
 | `make handoff` | the hand-off views of both revisions into build/handoff/ |
 | `make top-eco` | the base top's timing ECO on its routed database (rounds on extracted parasitics, then detailed routing); part of the top's flow |
@@ -90,10 +92,10 @@ Tools needed: the installed `signoff` command (the project's sign-off; only SIGN
 | `rtl/` | the RTL, one module per file; `slice_files.f` and `top_files.f` give the order |
 | `macros/` | our simulation models of the kit's SRAM macros |
 | `model/` | the reference model and the Murphi protocol models |
-| `tests/` | the testbench (`pse_tb.sv`), its case files (`tests/cases/`, written by `model/pse_model.py gen`), the lane's unit test, the four-state run, the floorplan check and the bad top for the ECO count |
+| `tests/` | the testbench (`pse_tb.sv`), its case files (`tests/cases/`, written by `model/pse_model.py gen`), the lane's unit test, the four-state run, the reset-domain check, the floorplan check and the bad top for the ECO count |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis configuration and our Tcl stages |
-| `eco/` | the I/O ECO revision: pins, egress repeaters, routes, its SDC and its make rules |
+| `eco/` | the I/O ECO revision: pins, egress repeaters, routes, its SDC and its make rules; `eco/retired/` keeps a script that the flow no longer runs |
 | `checks/` | our scripts for the targets that the sign-off command does not measure, the scan shift simulation, flat timing and the ECO count |
 | `signoff/` | sign-off configurations (pse_slice, pse_top, pse_top_eco), the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, the integration note, the design review and the protocol models |
