@@ -163,6 +163,19 @@ Base: our scripts
 
 The AXI tree has 113 registers (112 before), axi_core_reset_n being the new one, and the top has 31,045 scan flops (31,043 before), the two new reset registers among them.
 
+Base: release run
+-----------------
+
+``signoff run signoff/pse_top.toml --release -j 6 --out build/signoff/release_pse_top`` on the same database (15:24 to 15:58, beside the ECO revision's route):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 935 s
+   PASS  mutants      2 of 2 items passed, 1753 s
+   PASS  drc          3 of 3 items passed, 2098 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ECO revision
 ------------
 
@@ -186,4 +199,4 @@ Not done
 --------
 
 - No full ``make signoff`` of the final commit: the base's last three steps ran resumed. The first steps are unchanged and the thread count is fixed, so a full run should give the same databases, but that was not shown.
-- No ``--release`` run, no ``make handoff``, and no reprint of the integration note's tables from clean build 4.
+- No ``--release`` run of the slice on this build (its inputs are those of slice release 1), no ``make handoff``, and no reprint of the integration note's tables from clean build 4.

@@ -298,7 +298,7 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - reset_domains_1.rst
    * - clean build 4
      - both
-     - both revisions from the RTL with the reset registers, resumed after each flow mend (egress global route, second pass of the post-route ECO, last swap, slew buffer): SIGNOFF PASS at pse_slice and pse_top, our base scripts pass; the ECO revision still in its slew-buffer route (no sign-off)
+     - both revisions from the RTL with the reset registers, resumed after each flow mend (egress global route, second pass of the post-route ECO, last swap, slew buffer): SIGNOFF PASS at pse_slice and pse_top (pse_top also with --release), our base scripts pass; the ECO revision still in its slew-buffer route (no sign-off)
      - +8.2
      - 0
      - +6.8

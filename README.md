@@ -12,11 +12,11 @@ Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits and credit grants), the review table, the protocol models, the reference model and the RTL of both levels;
 - the bench (12 runs, `reset_edges` among them, and the reset test's second seed as an extra bench for coverage and mutants), coverage, mutants, the proofs of the two mutants that survive the top's draw (`make formal`) and the reset-domain check (`make reset-domains`), in CI;
 - the slice: unchanged, GDS and SIGNOFF PASS again in clean build 4 with the figures of release 1.0;
-- the base top on the new RTL: GDS and SIGNOFF PASS in clean build 4 (setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% est., port skew 53.1 ps), and our scripts on it (`make check-targets check-scan check-flat`: 73 PASS, no FAIL), the idle-power ratio measured in one pass.
+- the base top on the new RTL: GDS and SIGNOFF PASS in clean build 4, also with `--release` (setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% est., port skew 53.1 ps), and our scripts on it (`make check-targets check-scan check-flat`: 73 PASS, no FAIL), the idle-power ratio measured in one pass.
 
 Open:
 - the ECO revision on the RTL with the reset registers: in clean build 4 its first pass ended at -53.3 ps of setup at SS with 92 pins over the slew limit (the egress step now routes every net globally again, which moved the base's wires), its second pass and last swap brought setup to +4.2 ps with 20 pins still over the limit, and its slew-buffer route was still running; it has no sign-off and no run of our scripts on this RTL. Its saved stages under build/pse_top_eco let it resume (`ECO_RESUME=buffer`);
-- the hand-off views, the integration note's pin, chain, clock and power tables and the `--release` runs, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
+- the hand-off views, the integration note's pin, chain, clock and power tables and the slice's `--release` run, which are still those of release 1.0 (clean build 3 and top ECO revision 3) and were not made again from clean build 4;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,412 placed cells in clean build 4 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
@@ -36,7 +36,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 | target | limit | base, clean build 4 (RTL with the reset registers) | ECO revision, release 1.0 (RTL before them) | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS; top: PASS (29 checks); no `--release` run yet | PASS, and PASS with `--release` (31 checks, frozen included); not yet remade on the new RTL | clean build 4; top ECO revision 3, top ECO release 1 | 2eed7df (base), 7c2d213 (slice inputs); 442bf62, deb309d |
+| sign-off | SIGNOFF PASS | slice: PASS; top: PASS (29 checks), and PASS with `--release` (30 checks, record included) | PASS, and PASS with `--release` (31 checks, frozen included); not yet remade on the new RTL | clean build 4; top ECO revision 3, top ECO release 1 | 2eed7df (base), 7c2d213 (slice inputs); 442bf62, deb309d |
 | core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +8.2 ps at SS, hold +6.8 ps at FF (func), +7.4 ps (shift) | setup +5.6 ps at SS, hold +5.0 ps at FF | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
 | fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
 | throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | clean build 4; top ECO revision 3 | 2eed7df; 442bf62 |
