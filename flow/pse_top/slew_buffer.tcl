@@ -9,6 +9,11 @@ source [file join [file dirname [info script]] session.tcl]
 # gets a buffer of its own, halfway along the straight line from the
 # driver, and the caller routes the top again from the guides. The stage
 # written is eco_buffered, with the count in eco_buffered.count.
+# FLOW_BUFFER_LIMIT (ps), when set, takes pins over that slew instead of
+# over Liberty's limit: the route after the buffers moves other wires too,
+# and in the ECO revision of clean build 4 it took
+# u_dispatch/slice_flit[609]/D from 317.96 ps (under the limit, so not
+# buffered) to 323.40 ps behind a BUFx5 already in SLVT.
 set stage $::env(FLOW_BUFFER_DB)
 read_db [file join $build_dir $stage.odb]
 read_timing SS
@@ -17,6 +22,9 @@ set_top_dont_use
 read_spef [file join $build_dir $stage.spef]
 set ::clock_tree_built 1
 read_constraints func 0
+if {[info exists ::env(FLOW_BUFFER_LIMIT)]} {
+    set_max_transition $::env(FLOW_BUFFER_LIMIT) [current_design]
+}
 
 set report [sta::redirect_string_begin]
 report_check_types -max_slew -violators
@@ -33,6 +41,15 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$routing_top($level) -clock M4-$routing_top($level)
 set_global_routing_layer_adjustment M2-$routing_top($level) 0.25
 global_route -start_incremental
+
+# Names go on after those of an earlier run of the step.
+proc free_name {block prefix} {
+    set index 1
+    while {[$block findInst $prefix$index] ne "NULL" || [$block findNet slew_net_$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
 
 set added 0
 foreach line [split $text \n] {
@@ -53,15 +70,16 @@ foreach line [split $text \n] {
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found load_x load_y
     incr added
-    set buffer [odb::dbInst_create $block $master slew_buffer_$added]
+    set index [free_name $block slew_buffer_]
+    set buffer [odb::dbInst_create $block $master slew_buffer_$index]
     $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
     $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block slew_net_$added]
+    set new_net [odb::dbNet_create $block slew_net_$index]
     $iterm disconnect
     $iterm connect $new_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
-    puts "slew buffer: slew_buffer_$added on [$net getName] for $pin"
+    puts "slew buffer: slew_buffer_$index on [$net getName] for $pin"
 }
 global_connect
 
