@@ -25,6 +25,29 @@ if {[catch {
             [format "worst %.1f ps, total negative %.1f ps" $worst $total] "worst at least 0 ps"
     }
 
+    # SLEW
+    # Every pin of both levels against its Liberty limit. The top's sign-off
+    # reads the slice as its view, which states no limit on the slice's
+    # inputs, so a slow edge that a top net brings to a slice pin reaches the
+    # cells behind that pin unjudged there.
+    set over [sta::max_slew_violation_count]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set worst ""
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+            set worst [format "worst %s ps at %s (limit %s ps)" $slew $pin $limit]
+            break
+        }
+    }
+    if {$over > 0 && $worst eq ""} {
+        error "$over pins over the slew limit, and the report names none"
+    }
+    result [expr {$over == 0}] $label/slew \
+        [expr {$over ? "$over pins over Liberty's limit, $worst" : "no pin over Liberty's limit"}] \
+        "no pin over its limit"
+
     # ACROSS THE SLICE BOUNDARY
     # A path crosses the boundary when it passes a load of a slice port on
     # the far side: inside the slice for an input, in the top for an output.

@@ -59,12 +59,8 @@ if {$resume ne "buffer"} {
 # SLEW BUFFERS
 # As the base's: a buffer halfway along each net still over the slew limit,
 # then one more route from the guides and the last swap. ECO_RESUME=buffer
-# starts here from the saved eco.odb. The revision buffers every pin over
-# 300 ps, 20 ps under Liberty's limit, as the swaps read it: its last route
-# in clean build 4 moved one wire by 5.4 ps past the limit, where the base's
-# stayed under it.
-run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco \
-    FLOW_BUFFER_LIMIT 300]
+# starts here from the saved eco.odb.
+run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco]
 set in [open [file join $build_dir eco_buffered.count]]
 set buffers [string trim [read $in]]
 close $in
