@@ -15,7 +15,7 @@ proc route_changed {from to} {
 }
 
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-if {$resume ni {swap buffer}} {
+if {$resume ni {swap buffer fix}} {
     # EGRESS BUS
     # Pins, port buffers and repeaters on the base's routed top, then a detailed
     # route, so that the rounds time the new wires as extracted.
@@ -35,7 +35,7 @@ if {$resume ni {swap buffer}} {
     run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
 }
 
-if {$resume ne "buffer"} {
+if {$resume ni {buffer fix}} {
     # SLEW
     # The flow's swap, which also notes in eco.short whether setup or slew still
     # misses. ECO_RESUME=swap starts here from the saved eco.odb.
@@ -59,16 +59,47 @@ if {$resume ne "buffer"} {
 # SLEW BUFFERS
 # As the base's: a buffer halfway along each net still over the slew limit,
 # then one more route from the guides and the last swap. ECO_RESUME=buffer
-# starts here from the saved eco.odb.
-run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco]
-set in [open [file join $build_dir eco_buffered.count]]
-set buffers [string trim [read $in]]
-close $in
-if {$buffers > 0} {
-    route_changed eco_buffered eco_buffered_routed
-    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_buffered [dict create \
-        FLOW_REPAIR_FROM eco_buffered_routed]
-    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_buffered [dict create FLOW_SWAP_DB eco \
+# starts here from the saved eco.odb. The revision buffers every pin over
+# 300 ps, 20 ps under Liberty's limit, as the swaps read it: its last route
+# in clean build 4 moved one wire by 5.4 ps past the limit, where the base's
+# stayed under it.
+proc buffer_count {stage} {
+    global build_dir
+    set in [open [file join $build_dir $stage.count]]
+    set count [string trim [read $in]]
+    close $in
+    return $count
+}
+if {$resume ne "fix"} {
+    run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco \
+        FLOW_BUFFER_LIMIT 300 FLOW_BUFFER_TO eco_buffered]
+    if {[buffer_count eco_buffered] > 0} {
+        route_changed eco_buffered eco_buffered_routed
+        run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_buffered [dict create \
+            FLOW_REPAIR_FROM eco_buffered_routed]
+        run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_buffered [dict create FLOW_SWAP_DB eco \
+            FLOW_SWAP_SETUP 1]
+    }
+}
+
+# LAST SLEW FIX
+# Every route from the guides moves every wire, by up to 42 ps of slew on
+# the revision's long nets in clean build 4, so a pin can pass Liberty's
+# limit after the last buffers: u_dispatch/slice_flit[203]/D read 332.77 ps
+# there, after 300 ps or less before that route. A pin over Liberty's limit
+# (as sign-off reads it, without the 300-ps margin) gets a buffer as above,
+# and the top is routed from the guides once more. A route of only the new
+# buffers' nets, the rest keeping their wires, stopped twice on DRT-1231
+# (a pin without access point) on pins that nothing had changed. When a pin
+# still misses after this, the revision is left for sign-off to judge.
+# ECO_RESUME=fix starts here.
+run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_fix [dict create FLOW_BUFFER_DB eco \
+    FLOW_BUFFER_LIMIT liberty FLOW_BUFFER_TO eco_fixed]
+if {[buffer_count eco_fixed] > 0} {
+    route_changed eco_fixed eco_fixed_full
+    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_full [dict create \
+        FLOW_REPAIR_FROM eco_fixed_full]
+    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_full [dict create FLOW_SWAP_DB eco \
         FLOW_SWAP_SETUP 1]
 }
 

@@ -5,7 +5,8 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 
 # WIRES
-# Every signal net has lost its wires, so the route works from the guides.
+# The nets that have lost their wires (every signal net, or only the nets
+# of the last slew fix) are routed from the guides; the rest keep theirs.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

@@ -48,7 +48,7 @@ if {$resume ne "buffer"} {
 }
 
 # SLEW BUFFERS
-# A pin still over 300 ps, 20 ps under Liberty's slew limit, gets a buffer halfway along its net
+# A pin still over the slew limit gets a buffer halfway along its net
 # (flow/pse_top/slew_buffer.tcl), and the top is routed once more from the
 # guides, with the last swap after it. FLOW_ECO_RESUME=buffer starts here
 # from the saved eco.odb.

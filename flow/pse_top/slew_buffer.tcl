@@ -2,21 +2,23 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
 # SLEW BUFFERS AFTER THE LAST SWAP
-# A pin whose extracted slew at SS is still over 300 ps after the last swap
-# gets a buffer of its own, halfway along the straight line from its driver,
-# and the caller routes the top again from the guides. The stage written is
-# eco_buffered, with the count in eco_buffered.count. Two reasons for 300 ps,
-# 20 ps under Liberty's limit, on every pin:
-# - such a driver has no faster threshold left, and the route after the
-#   buffers moves other wires too: in clean build 4 place5838/A read
-#   326.5 ps at the end of a 161-um run from a BUFx12f in SLVT, and in the
-#   ECO revision u_dispatch/slice_flit[609]/D went from 317.96 ps, under the
-#   limit, to 323.40 ps behind a BUFx5 in SLVT;
-# - the slice's timing view states no slew limit on its inputs, so the top
-#   reads no limit at a slice pin, while the cells behind the pin have
-#   Liberty's: flat timing of clean build 4's base (func at SS) read 45 pins
-#   over it, the worst 472.3 ps at u_slice2/hold4538/A.
+# A pin whose extracted slew at SS is still over Liberty's 320 ps after the
+# last swap has a driver with no faster threshold left, and its wire is
+# longer than the rounds estimated: in clean build 4 place5838/A read
+# 326.5 ps at the end of a 161-um run from a BUFx12f in SLVT. Such a pin
+# gets a buffer of its own, halfway along the straight line from the
+# driver, and the caller routes the top again from the guides. The stage
+# written is eco_buffered, with the count in eco_buffered.count.
+# FLOW_BUFFER_LIMIT (ps), when set to a number, takes pins over that slew
+# instead of over Liberty's limit: the route after the buffers moves other
+# wires too, and in the ECO revision of clean build 4 it took
+# u_dispatch/slice_flit[609]/D from 317.96 ps (under the limit, so not
+# buffered) to 323.40 ps behind a BUFx5 already in SLVT. FLOW_BUFFER_TO
+# names the stage written (eco_buffered by default), its count file and a
+# list of the new buffers' pins (STAGE.pins), whose nets are the ones that
+# changed.
 set stage $::env(FLOW_BUFFER_DB)
+set to [expr {[info exists ::env(FLOW_BUFFER_TO)] ? $::env(FLOW_BUFFER_TO) : "eco_buffered"}]
 read_db [file join $build_dir $stage.odb]
 read_timing SS
 set_parasitics
@@ -24,7 +26,9 @@ set_top_dont_use
 read_spef [file join $build_dir $stage.spef]
 set ::clock_tree_built 1
 read_constraints func 0
-set_max_transition 300 [current_design]
+if {[info exists ::env(FLOW_BUFFER_LIMIT)] && [string is double -strict $::env(FLOW_BUFFER_LIMIT)]} {
+    set_max_transition $::env(FLOW_BUFFER_LIMIT) [current_design]
+}
 
 set report [sta::redirect_string_begin]
 report_check_types -max_slew -violators
@@ -52,6 +56,7 @@ proc free_name {block prefix} {
 }
 
 set added 0
+set changed_pins {}
 foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
     set cut [string last / $pin]
@@ -80,6 +85,7 @@ foreach line [split $text \n] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
     puts "slew buffer: slew_buffer_$index on [$net getName] for $pin"
+    lappend changed_pins slew_buffer_$index/A slew_buffer_$index/Y
 }
 global_connect
 
@@ -101,7 +107,10 @@ check_placement -verbose
 global_route -end_incremental
 
 puts "slew buffers: $added"
-set out [open [file join $build_dir eco_buffered.count] w]
+set out [open [file join $build_dir $to.count] w]
 puts $out $added
 close $out
-write_stage eco_buffered
+set out [open [file join $build_dir $to.pins] w]
+puts $out $changed_pins
+close $out
+write_stage $to
