@@ -193,10 +193,171 @@ It resumed at 13:57 with the flow of bb18b9d copied into its folder (``ECO_RESUM
    slew_buffer      slew buffers: 20
    15:00            route from the guides of the buffered revision started
 
-That route and everything after it (the last swap, fill and GDS, sign-off, ``make check-eco``) had not ended when this record was written. The revision therefore has no sign-off and no run of our scripts on the new RTL, and its stages under build/pse_top_eco are where the next run resumes (``ECO_RESUME=buffer`` repeats the slew-buffer step on eco.odb).
+That route ended at 15:50 with 0 violations (46.7 min). Its ECO route read -1.63 ps of setup at SS (hold +21.92 ps), the last swap took two slew drivers and six cells of the path to u_clock_reset/u_setup_gate/u_icg/ENA to faster thresholds (+3.81 ps by the flow's reading), and the finish stage wrote the GDS at 15:51.
+
+ECO revision: first sign-off
+----------------------------
+
+``signoff run signoff/pse_top_eco.toml -j 6 --record`` on that layout (16:09 to 16:42) failed one check:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   FAIL  electrical   11 of 13 items passed, 322 s
+         fail slew/func/SS: 1 pins over; worst u_dispatch/slice_flit[609]$_DFF_P_/D 0.3234 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst u_dispatch/slice_flit[609]$_DFF_P_/D 0.3234 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 324 s
+   PASS  drc          3 of 3 items passed, 1987 s
+   SIGNOFF FAIL pse_top_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.8 ps at SS and hold +4.0 ps at FF; every other check passed. The pin is the end of a 110-um run (36 fF of wire) from place4283, a BUFx5 that the second pass had already taken to SLVT: the driver's own slew is 63.6 ps and the wire adds 107 ps of delay. The flow read it at 317.96 ps after the second pass, under Liberty's 320 ps, so the slew-buffer step, which then took pins over Liberty's limit, left it alone, and the route after the buffers moved its wire to 323.40 ps (the same figure as sign-off's, on the flow's own extraction).
+
+Slews at the slice pins
+-----------------------
+
+Reading the same report for the revision showed pins far over 320 ps that sign-off does not judge: u_slice0/cfg_rank[7] at 519.1 ps, and 77 more slice inputs over 300 ps. The slice's timing view carries no slew limit on its inputs (write_timing_model writes none), so neither the top's repairs nor sign-off limit the edge that a top net brings to a slice pin, while the cells behind the pin have Liberty's 320 ps. Flat timing has every cell of both levels, so ``checks/flat_timing.tcl`` now counts the pins over their Liberty limit in each scene. On the signed-off base of this build it fails (func at SS, 14:46 layout):
+
+.. code-block:: text
+
+   FAIL func/SS/slew             45 pins over Liberty's limit, worst 472.3 ps at u_slice2/hold4538/A (limit 320.0 ps) (no pin over its limit)
+
+u_slice2/hold4538 is a hold buffer behind the slice pin cfg_rank[4], which the top drives from one BUFx4 at (114, 299) um over 41 fF of wire to all four slices. The release 1.0 layouts were not measured this way.
+
+Slew buffers at 300 ps
+----------------------
+
+Both revisions then resumed at the slew-buffer step (``ECO_RESUME=buffer``, ``FLOW_ECO_RESUME=buffer``; commit 110f376) with a design-wide limit of 300 ps, so that slice pins were held to the limit of the cells behind them and the route after the buffers had 20 ps to move a wire:
+
+.. code-block:: text
+
+   ECO revision  slew buffers: 82 (77 on slice pins)   route from the guides 43.2 min, 0 violations
+                 func at SS after the ECO: max -18.84, min 21.32; last swap: +4.13 ps
+                 after it: u_dispatch/slice_flit[203]/D 332.77 ps, u_slice0/cfg_rank[5] 342.26 ps
+   base          slew buffers: 64                      route from the guides, 0 violations
+                 last swap: +9.23 ps; after it: u_slice0/cfg_size[2] 703.4 ps, slew_buffer_65/A 573.5 ps
+
+The step gives each pin over the limit a buffer of its own, halfway from the driver. On a net that feeds several slices that is the wrong cure: net5563 (a BUFx4 at (114, 299) um to cfg_size[2] of all four slices) had 40.7 fF of wire before, and with u_slice2's load moved to a buffer the route gave the other three 64.4 fF and 703 ps. Each route from the guides also moves every other wire: between two routes the slew at u_slice0/cfg_rank[5] went from 309.7 to under 300 to 342.3 ps, and at slice_flit[203]/D from under 300 to 332.8 ps. The base's result was therefore set aside, and the base keeps its signed-off layout of 14:03 (final.odb 089ae71a, final.gds 7f8c517f, restored from the saved copy and the hand-off's copy of the same GDS). The ECO revision's sign-off on this layout (18:12, -j 5) failed electrical again on slice_flit[203]/D alone (setup +4.1 ps, hold +2.7 ps).
+
+Last slew fix
+-------------
+
+One more step in eco/eco.tcl (b031358, ``ECO_RESUME=fix``) gives every pin over Liberty's limit, as sign-off reads it, a buffer: here one, slew_buffer_103 on net13430 for slice_flit[203]/D, legalized 29.8 um from its halfway point. Two ways to route it were run side by side:
+
+- the new buffer's two nets alone, every other wire kept, with the nets named by DRT-1231 losing their wires too before each retry: the router stopped on DRT-1231 on u_dispatch/slice_flit[111]/SE (attempt 1, 8 min) and on u_dispatch/slice_flit[591]/SI (attempt 2, 27 min), pins that nothing had changed; the third attempt was stopped when the other way had ended;
+- every wire off and a route from the guides, as elsewhere in the flow: 47.1 min, 0 violations; ECO route at SS max +3.47 ps, min 23.15 ps; the last swap took one slew driver; no cell pin over 320 ps by the flow's reading (the worst slice_flit[614]/D at 303.6 ps), slice pins up to 340.1 ps (cfg_rank[5]).
+
+The second is the flow's step. It ran in a copy of the revision's folder and its stages were copied back into build/pse_top_eco/pse_top before sign-off (final.odb 8b88d10a, final.gds 2b3c5d21).
+
+ECO revision: sign-off
+----------------------
+
+``signoff run signoff/pse_top_eco.toml -j 6 --record`` on that layout (19:06 to 19:37):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  electrical   13 of 13 items passed, 313 s
+   PASS  slack        42 of 42 items passed, 314 s
+   PASS  lvs          7 of 7 items passed, 475 s
+   PASS  gatesim      24 of 24 items passed, 856 s
+   PASS  ir           2 of 2 items passed, 859 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  drc          3 of 3 items passed, 1868 s
+   SIGNOFF PASS pse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures (report.json, renewed in runs/signoff.csv), against release 1.0's revision (top ECO revision 3, RTL before the reset registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top ECO revision 3
+     - clean build 4
+   * - setup at SS
+     - +5.6 ps
+     - +3.5 ps
+   * - hold at FF
+     - +5.0 ps
+     - +4.0 ps
+   * - port skew, clock skew (sign-off)
+     - 32.0 ps, 96.7 ps
+     - 39.9 ps, 83.1 ps
+   * - static IR drop
+     - 0.86% (est.)
+     - 0.81% (est.)
+   * - power on the workload
+     - 186.1 mW (est.)
+     - 186.4 mW (est.)
+   * - placed cells
+     - 37,309
+     - 37,200
+   * - against the base (frozen check)
+     - 1,905 added, 1,041 moved, 13 resized
+     - 1,927 added, 1,028 moved, 110 resized
+   * - lines, branches, mutants
+     - 99.7%, 98.6%, 29 of 30 and 19 of 20
+     - 99.8%, 98.6%, 29 of 30 and 19 of 20
+
+The frozen check held the clock tree, outline, logic and every pin but the egress bus to the base's route.odb, and the equivalence check compared the final netlist with the RTL of d8345a9.
+
+ECO revision: our scripts
+-------------------------
+
+``make -k check-eco`` on that layout and sign-off run (19:37 to 20:07): 71 PASS lines and 2 FAIL lines (the flat slew item at SS in both modes), exit 2. Excerpt:
+
+.. code-block:: text
+
+   PASS channel/lower            11.664 um between u_slice2 and u_slice3 (above 0, at most 12.0 um)
+   PASS engine                   11.1% SLVT, 20648 of 186168 cells, four slices and the top (at most 35.0%)
+   PASS func/SS/insertion/clk    latest 586.7 ps at u_dispatch/slice_flit[317]$_DFF_P_/CLK, mean 556.5 ps, 30941 registers (23992 in slices) (at most 600.0 ps)
+   PASS func/SS/skew/clk         83.1 ps, earliest 503.6 ps at u_clock_reset/divided$_DFF_P_/CLK (at most 100.0 ps)
+   PASS func/SS/insertion/axi_clk latest 702.7 ps at u_axi_slave/read_address[12]$_DFFE_PP_/CLK, mean 700.8 ps, 113 registers (0 in slices) (at most 715.0 ps)
+   PASS func/FF/skew/clk         51.3 ps, earliest 328.9 ps at u_clock_reset/divided$_DFF_P_/CLK (at most 100.0 ps)
+   PASS engine/idle_ratio        2.8%, idle 2.891 mW over workload 105.1 mW (at most 15.0%)
+   PASS func/SS/setup            worst 3.5 ps, total negative 0.0 ps (worst at least 0 ps)
+   FAIL func/SS/slew             4 pins over Liberty's limit, worst 340.3 ps at u_slice0/hold4534/A (limit 320.0 ps) (no pin over its limit)
+   PASS func/FF/hold             worst 5.3 ps, total negative 0.0 ps (worst at least 0 ps)
+   PASS func/FF/boundary_hold    16.6 ps, u_slice3/u_egress.out_flit[140]$_DFFE_PP_/QN to u_egress_port3/fab_flit[140]$_DFF_P_/D (worst at least 0 ps)
+   PASS shift/FF/hold            worst 8.0 ps, total negative 0.0 ps (worst at least 0 ps)
+   PASS pse_top/coverage         31045 scan flops, 0 on no chain, 0 on two (every scan flop on exactly one chain)
+   PASS pse_top/changes          7.09%, 3056 of 43108 base instances (1927 added, 1019 moved, 110 resized, 0 removed) (at most 12.0%)
+   PASS pse_top/registers        0 added, 0 removed  (none added or removed)
+
+The flat slew item is new (110f376) and fails on both revisions; see Slews at the slice pins. On the base, ``make check-flat`` with it (19:54) gave the same setup, hold and boundary figures as before and FAIL slew in every scene but none: 45 pins at SS in both modes, 13 at FF (worst 387.0 ps at u_slice3/hold4671/A).
+
+Release runs
+------------
+
+Each ``signoff run NAME.toml --release`` with its own ``--out`` on the databases above; the release bars add the record check (the main figures within 2% of runs/signoff.csv).
+
+.. code-block:: text
+
+   pse_slice    (16:42 to 17:03, -j 3)  SIGNOFF PASS pse_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pse_top      (15:24 to 15:58, -j 6)  SIGNOFF PASS pse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   pse_top_eco  (19:38 to 20:08, -j 6)  SIGNOFF PASS pse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Hand-off
+--------
+
+``make handoff`` wrote the views of the slice and the base top at 16:15 from the layouts above (the base's final.odb and GDS are the ones restored after the 300-ps attempt, with the same sums), and those of the ECO revision's top at 19:37 to 19:39 from its final layout. Sizes in bytes:
+
+.. code-block:: text
+
+   base/pse_slice: gds 62,565,112; lef 68,355; v 4,370,854; slow/typical/fast lib 345,655 / 345,227 / 344,948; spef 67,494,467; func sdc 196,622; shift sdc 200,772
+   base/pse_top:   gds 162,055,436; lef 255,874; v 6,460,789; slow/typical/fast lib 1,110,198 / 1,108,679 / 1,107,283; spef 76,377,201; func sdc 608,868; shift sdc 639,039
+   eco/pse_top:    gds 165,310,076; lef 251,100; v 6,648,412; slow/typical/fast lib 1,111,580 / 1,109,251 / 1,108,181; spef 82,094,433; func sdc 608,868; shift sdc 639,039
+
+``flow/integration_tables.tcl`` printed the pin and scan chain tables again from both final databases: the pin tables equal those of clean build 2 and top ECO revision 3, and chain 7 holds two more top flops (879, 3,878 in all). The views were not timed again against the layouts.
+
+A fresh run of the slice
+------------------------
+
+``make slice-final slice-views`` of b26595d in a separate worktree with an empty build folder (16:10 to 16:41, 6 threads a stage) gave the same synth.v, route.odb, final.odb, netlist and Liberty views as clean build 4, byte for byte. Its final.gds differs in 906 bytes, all inside the date fields of the library record and of the 150 cell records. The top's stages of that run were stopped when the base's flow changed at 16:47, so no fresh run of the top was completed.
 
 Not done
 --------
 
-- No full ``make signoff`` of the final commit: the base's last three steps ran resumed. The first steps are unchanged and the thread count is fixed, so a full run should give the same databases, but that was not shown.
-- No ``--release`` run of the slice on this build (its inputs are those of slice release 1), no ``make handoff``, and no reprint of the integration note's tables from clean build 4.
+- No full ``make signoff`` of the final commit: both revisions' last steps ran resumed, the ECO revision's last fix in a copy of its folder. The first steps are unchanged and the thread count is fixed, so a full run should give the same databases; that is shown for the slice only.
+- The slews at the slice inputs are not mended (see Slews at the slice pins): our flat-timing script fails on both revisions.

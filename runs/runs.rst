@@ -298,11 +298,21 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - reset_domains_1.rst
    * - clean build 4
      - both
-     - both revisions from the RTL with the reset registers, resumed after each flow mend (egress global route, second pass of the post-route ECO, last swap, slew buffer): SIGNOFF PASS at pse_slice and pse_top (pse_top also with --release), our base scripts pass; the ECO revision still in its slew-buffer route (no sign-off)
+     - both revisions from the RTL with the reset registers, resumed after each flow mend (egress global route, second pass of the post-route ECO, last swap, slew buffers; in the ECO revision 300-ps slew buffers and a last slew fix): SIGNOFF PASS at pse_slice, pse_top and pse_top_eco, each also with --release; our scripts pass on both but for the new flat slew item, which fails on both (slews behind slice inputs)
      - +8.2
      - 0
      - +6.8
      - 0
      - 0
      - 35,444 placed cells (73.4%)
+     - clean_build_4.rst
+   * - clean build 4, ECO revision
+     - pse_top_eco
+     - sign-off after the last slew fix and a route from the guides: SIGNOFF PASS (30 checks); the two routes before it failed electrical on one pin each (323.4 and 332.8 ps)
+     - +3.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 37,200 placed cells
      - clean_build_4.rst
