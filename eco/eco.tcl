@@ -70,16 +70,25 @@ proc buffer_count {stage} {
     close $in
     return $count
 }
-if {$resume ne "fix"} {
-    run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_buffer [dict create FLOW_BUFFER_DB eco \
-        FLOW_BUFFER_LIMIT 300 FLOW_BUFFER_TO eco_buffered]
-    if {[buffer_count eco_buffered] > 0} {
-        route_changed eco_buffered eco_buffered_routed
-        run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_buffered [dict create \
-            FLOW_REPAIR_FROM eco_buffered_routed]
-        run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_buffered [dict create FLOW_SWAP_DB eco \
+
+# Slew buffers at LIMIT (ps, or liberty) into STAGE; when there are any,
+# every wire comes off for a route from the guides into ROUTED, and the
+# flow's ECO route and last swap follow, logged with SUFFIX.
+proc buffer_and_route {log limit stage routed suffix} {
+    global flow_copy
+    run_session [file join $flow_copy pse_top slew_buffer.tcl] $log [dict create FLOW_BUFFER_DB eco \
+        FLOW_BUFFER_LIMIT $limit FLOW_BUFFER_TO $stage]
+    if {[buffer_count $stage] > 0} {
+        route_changed $stage $routed
+        run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_$suffix [dict create \
+            FLOW_REPAIR_FROM $routed]
+        run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_$suffix [dict create FLOW_SWAP_DB eco \
             FLOW_SWAP_SETUP 1]
     }
+}
+
+if {$resume ne "fix"} {
+    buffer_and_route slew_buffer 300 eco_buffered eco_buffered_routed buffered
 }
 
 # LAST SLEW FIX
@@ -93,15 +102,7 @@ if {$resume ne "fix"} {
 # (a pin without access point) on pins that nothing had changed. When a pin
 # still misses after this, the revision is left for sign-off to judge.
 # ECO_RESUME=fix starts here.
-run_session [file join $flow_copy pse_top slew_buffer.tcl] slew_fix [dict create FLOW_BUFFER_DB eco \
-    FLOW_BUFFER_LIMIT liberty FLOW_BUFFER_TO eco_fixed]
-if {[buffer_count eco_fixed] > 0} {
-    route_changed eco_fixed eco_fixed_full
-    run_session [file join $flow_copy pse_top eco_route.tcl] eco_route_full [dict create \
-        FLOW_REPAIR_FROM eco_fixed_full]
-    run_session [file join $flow_copy pse_top slew_swap.tcl] slew_swap_full [dict create FLOW_SWAP_DB eco \
-        FLOW_SWAP_SETUP 1]
-}
+buffer_and_route slew_fix liberty eco_fixed eco_fixed_full full
 
 # FILL AND GDS
 run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]
