@@ -1,7 +1,7 @@
 Clean build 4: both revisions from the RTL with the reset registers
 ==================================================================
 
-The RTL of d8345a9 registers every use of a reset synchronizer's output outside the flops that the reset clears (reset domains 1), so the top's netlist changed and both revisions were laid out again, from an empty build folder. The slice's RTL, constraints and flow did not change. NUM_CORES is 6. This build is not one untouched ``make signoff``: the first pass stopped twice, in the ECO revision's egress step and at the base's sign-off, and each stop was mended in the flow and the build resumed from the stage that changed, as recorded below.
+The RTL of d8345a9 registers every use of a reset synchronizer's output outside the flops that the reset clears (reset domains 1), so the top's netlist changed and both revisions were laid out again, from an empty build folder. The slice's RTL, constraints and flow did not change. NUM_CORES is 6. This build is not one untouched ``make signoff``: the first pass stopped twice, in the ECO revision's egress step and at the base's sign-off, and the ECO revision's sign-off then failed twice on one slew each; each stop was mended in the flow and the build resumed from the stage that changed, as recorded below. Its end: SIGNOFF PASS at all three levels, also with ``--release``, and our scripts on both revisions, whose new flat slew item fails on both.
 
 Timeline
 --------
