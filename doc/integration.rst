@@ -599,7 +599,7 @@ Both resets are active low, asserted asynchronously and released through two-sta
      - the AXI slave only
    * - both
      - rst_n 16 clk cycles, axi_rst_n released at least 8 axi_clk cycles after rst_n
-     - everything, including the clock divider
+     - everything but the tables' contents, the clock divider included
 
 The divider is held while both resets are asserted (see Clocks), so once it stops the AXI slave and master see no edge of axi_clk until rst_n is released. The chip must therefore hold axi_rst_n for at least 8 axi_clk cycles after it releases rst_n, so that both AXI ends clear their synchronous state on live edges (Actinolite-PSE interface, Resets).
 

@@ -277,7 +277,7 @@ Each fabric link is a valid-and-flit bus with credit-based flow control. A sende
 - Egress. Slice j sends on fab_outj. The engine starts with no egress credits after the core reset. The fabric receiver must grant its buffer depth, at most 255, by pulses on fab_outN_credit no earlier than the cycle after the engine's first pulse on fab_inN_credit, and one pulse for each flit it frees. One flit per cycle needs a depth of at least 7 when the fabric returns a credit in the cycle after it registers the flit, and one more for each cycle that its return takes beyond that (derived in the plan).
 - Link restart. The fabric end of every link is reset together with rst_n. The flits and credits that are in flight when the reset starts are lost on both sides, and both ends count from zero after it, so the two counts agree again. The engine ignores fab_inN_valid while the core is in reset and for the cycles before its first credit pulse.
 
-Normal traffic follows the port steering rule, so each slice receives one flit per cycle from its own port. Egress credits never stop a slice's ingress, because an arrival that finds no job entry is held. Each wake-up of a held arrival and each pending send takes one ingress cycle, so a slice takes one flit per cycle while its arrivals find their partners present and its egress keeps up.
+Normal traffic follows the port steering rule, so each slice receives one flit per cycle from its own port. Egress credits never stop a slice's ingress, because an arrival that finds no job entry is held. Each wake-up of a held arrival and each pending send takes one ingress cycle, so a slice takes one flit per cycle while its arrivals find their partners present and its egress keeps up. Without contention a matching arrival leaves on fab_out 13 cycles after it is on fab_in, 8 of them in the slice.
 
 Flit acceptance
 ---------------
@@ -322,6 +322,8 @@ Outcomes where requests meet
      - slot setup goes first; the AXI access waits
    * - an AXI write and an AXI read presented together
      - the write is performed first
+   * - a read whose address is taken in an earlier cycle than either half of a write
+     - the read is performed first
    * - a SLOT_OPEN of a slot that is open
      - ignored; STATUS.open_error is set
    * - flits for a slot that are in flight when it opens
@@ -336,7 +338,7 @@ Outcomes where requests meet
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 are ignored. A write with any strobe bit low is not performed and answers SLVERR. An access to an unmapped address answers SLVERR (a read returns 0). A write to a read-only register is ignored and answers OKAY, and a read of a write-only register returns 0 with OKAY. Reserved bits read 0.
+Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 are ignored. A write with any strobe bit low is not performed and answers SLVERR, at a read-only register too. An access to an unmapped address answers SLVERR (a read returns 0). A write to a read-only register is ignored and answers OKAY, and a read of a write-only register returns 0 with OKAY. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +358,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 
    * - 0x0008
      - STATUS
      - RW1C
-     - bit 0 open_error (sticky, write 1 to clear); bits 7:4 busy of slices 3 to 0 (read only)
+     - bit 0 open_error (sticky, write 1 to clear); bits 7:4 busy of slices 3 to 0 (read only): 1 while the slice holds a flit, an operation or an egress job, or an egress credit or status pulse is passing through it; 0 while its open slots wait with nothing in flight
    * - 0x0010
      - SLOT_OPEN
      - WO
@@ -388,7 +390,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 
    * - 0x1000 + 8e
      - DESC_LO(e)
      - RW
-     - bits 31:0 of descriptor e (0 to 127); a write is held in a staging register
+     - bits 31:0 of descriptor e (0 to 127); a write is held in the staging register, one for all entries
    * - 0x1004 + 8e
      - DESC_HI(e)
      - RW
@@ -398,7 +400,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0 
      - RW
      - route entry of rank r (0 to 255)
 
-A SLOT_OPEN is refused, leaves the slot closed and sets STATUS.open_error when the descriptor's size is 0, its rank is not below N, or its rank mod 4 differs from the slice. A slot closes when its RESULT leaves the slice, which sets the DONE bit and clears the OPEN bit.
+A SLOT_OPEN is refused, leaves the slot closed and sets STATUS.open_error when the descriptor's size is 0, its rank is not below N, or its rank mod 4 differs from the slice. A slot closes when its RESULT leaves the slice, which sets the DONE bit and clears the OPEN bit. A SLOT_OPEN leaves the slot's DONE bit unchanged.
 
 AXI4-Lite slave
 ---------------
@@ -416,13 +418,13 @@ Resets
      - what it resets
    * - rst_n alone
      - 16 clk cycles
-     - the engine: ports, FIFOs, dispatch, slices, slot setup, registers on clk (OPEN, DONE, errors, counters, staging). The tables' contents are kept. axi_clk keeps running. The AXI slave stays out of reset and holds AWREADY, WREADY and ARREADY low (see AXI4-Lite slave). A transaction of which it has taken any part by the edge at which they fall is answered SLVERR (a read returns 0), unless the slave has taken the register unit's answer by that edge. A transaction answered SLVERR this way has no effect after the reset, except that a descriptor or route table write that the register unit had already issued to its table is kept. Every other transaction is accepted once the reset ends and performed as usual, so a SLOT_OPEN presented during the reset opens its slot after it.
+     - the engine: ports, FIFOs, dispatch, slices, slot setup, registers on clk (OPEN, DONE, errors, STATUS.open_error, counters, staging). The tables' contents are kept. axi_clk keeps running. The AXI slave stays out of reset and holds AWREADY, WREADY and ARREADY low (see AXI4-Lite slave). A transaction of which it has taken any part by the edge at which they fall is answered SLVERR (a read returns 0), unless the slave has taken the register unit's answer by that edge. A transaction answered SLVERR this way has no effect after the reset, except that a descriptor or route table write that the register unit had already issued to its table is kept. Every other transaction is accepted once the reset ends and performed as usual, so a SLOT_OPEN presented during the reset opens its slot after it.
    * - axi_rst_n alone
      - 8 axi_clk cycles (16 clk)
      - only the AXI slave. The engine and its tables go on. The register unit can still take a request at the first clk edge after axi_rst_n's assertion reaches the engine, and it takes none after that edge until the AXI domain has left reset. A request that it has taken is performed and its response is discarded.
    * - both together
      - rst_n 16 clk cycles; axi_rst_n released at least 8 axi_clk cycles after rst_n
-     - everything. The clock divider is held while both are asserted. axi_clk_out is low from the second clk edge after the later assertion reaches the engine (it can rise once more at the first) and rises again at the fourth clk edge after rst_n's release reaches the engine, so the AXI slave and the AXI master see no axi_clk edge in between. The AXI reset must therefore outlast the core reset by 8 axi_clk cycles, which lets both AXI ends clear their synchronous state on live edges.
+     - everything but the tables' contents. The clock divider is held while both are asserted. axi_clk_out is low from the second clk edge after the later assertion reaches the engine (it can rise once more at the first) and rises again at the fourth clk edge after rst_n's release reaches the engine, so the AXI slave and the AXI master see no axi_clk edge in between. The AXI reset must therefore outlast the core reset by 8 axi_clk cycles, which lets both AXI ends clear their synchronous state on live edges.
 
 Each reset reaches the engine up to 1000 ps after its pin, as the SDC allows. There it clears its two-stage synchronizers at once, and they release it at the second edge of their own clock. All other logic sees a reset through a register on its own clock and changes only at that clock's edges, except that the AXI slave's handshake outputs fall as soon as axi_rst_n arrives. Each port's first transfer after a reset is accepted in the first cycle in which its ready or credit allows it.
 

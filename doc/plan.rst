@@ -64,7 +64,7 @@ Cycles are counted from the slice's input register.
      - E
      - output register
 
-A matching arrival leaves 8 cycles after it enters, within the limit of 10.
+A matching arrival leaves 8 cycles after it enters, within the limit of 10. Without contention a matching arrival leaves on fab_out 13 cycles after it is on fab_in, 8 of them in the slice.
 
 Match unit
 ~~~~~~~~~~

@@ -316,3 +316,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 37,200 placed cells
      - clean_build_4.rst
+   * - interface 1
+     - pse_top
+     - bench ``scans`` (seed 1) on the RTL of 84e735c with a flit monitor at the fabric ports: 13 cycles from fab_in to fab_out without contention
+     -
+     -
+     -
+     -
+     -
+     -
+     - interface_1.rst
