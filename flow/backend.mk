@@ -72,7 +72,7 @@ $(eval $(call backend_stages,pse_top,top,$(TOP_SDC)))
 # clock-to-output. The slow session also writes the LEF, SPEF and netlist.
 SLICE_VIEWS = $(SLICE)/views
 
-$(SLICE)/views.sum: FORCE flow/views.tcl $(FLOW_TCL) $(SIGNOFF_SDC) $(SLICE)/final.odb $(SLICE_SDC)
+$(SLICE)/views.sum: FORCE flow/views.tcl flow/input_slew.tcl $(FLOW_TCL) $(SIGNOFF_SDC) $(SLICE)/final.odb $(SLICE_SDC)
 	$(input_sums)
 $(SLICE_VIEWS)/pse_slice_slow.lib: $(SLICE)/views.sum
 	$(call run_stage,pse_slice,flow/views.tcl,views_slow,FLOW_CORNER=SS)

@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 4
 
 HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/extract.tcl $(FLOW_TCL) $(SIGNOFF_SDC)
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/input_slew.tcl flow/handoff_sdc.tcl flow/extract.tcl $(FLOW_TCL) $(SIGNOFF_SDC)
 HANDOFF_SLICE = $(HANDOFF)/$(HANDOFF_REVISION)/pse_slice
 HANDOFF_SLICE_LIBS = $(HANDOFF_SLICE)/pse_slice_slow.lib $(HANDOFF_SLICE)/pse_slice_typical.lib \
     $(HANDOFF_SLICE)/pse_slice_fast.lib

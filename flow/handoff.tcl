@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] input_slew.tcl]
 
 # One corner a session, because with several corners loaded every view
 # gets the slow corner's clock-to-output.
@@ -50,3 +51,4 @@ read_constraints func
 
 # VIEWS
 write_level_views $out_dir $view $corner
+limit_input_slew [file join $out_dir ${level}_$view.lib]

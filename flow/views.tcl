@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] input_slew.tcl]
 
 # One corner a session. With several corners loaded, every view gets the
 # slow corner's clock-to-output, which hides hold misses at the top.
@@ -29,3 +30,4 @@ read_constraints func
 
 # VIEWS
 write_level_views $views $view $corner
+limit_input_slew [file join $views ${level}_$view.lib]

@@ -57,6 +57,7 @@ proc free_name {block prefix} {
 
 set added 0
 set changed_pins {}
+set slice_nets {}
 foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
     set cut [string last / $pin]
@@ -65,6 +66,12 @@ foreach line [split $text \n] {
     set iterm [$load findITerm [string range $pin [expr {$cut + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
+    if {[[$load getMaster] isBlock]} {
+        if {[$net getName] ni $slice_nets} {
+            lappend slice_nets [$net getName]
+        }
+        continue
+    }
     set driver NULL
     foreach other [$net getITerms] {
         if {[$other getIoType] eq "OUTPUT"} {
@@ -74,7 +81,6 @@ foreach line [split $text \n] {
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found load_x load_y
-    incr added
     set index [free_name $block slew_buffer_]
     set buffer [odb::dbInst_create $block $master slew_buffer_$index]
     $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
@@ -85,14 +91,44 @@ foreach line [split $text \n] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
     puts "slew buffer: slew_buffer_$index on [$net getName] for $pin"
-    lappend changed_pins slew_buffer_$index/A slew_buffer_$index/Y
+}
+
+# NETS INTO THE SLICES
+# A net that brings too slow an edge to a slice pin most often feeds the
+# same pin of all four slices across the die, and a buffer at one load
+# leaves the long trunk as it was. The resizer repairs the whole net, with
+# a 20% margin under the view's limit for the routes that follow.
+foreach name $slice_nets {
+    puts "slice net: $name"
+    rsz::repair_net_cmd [get_nets $name] 0 20 0
+}
+if {[llength $slice_nets]} {
+    puts "after the repairs of nets into the slices, as the resizer estimates them:"
+    report_check_types -max_slew -violators
+}
+# Every new or resized cell counts, and its pins' nets are the ones that
+# changed.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne $cell} {
+        incr added
+        puts "new or resized cell: $name ($cell)"
+        foreach pin [$inst getITerms] {
+            if {[$pin getSigType] ni {POWER GROUND}} {
+                lappend changed_pins [$inst getName]/[[$pin getMTerm] getName]
+            }
+        }
+    }
 }
 global_connect
 
-# Only the new buffers move while the legalizer runs.
+# Only the new and resized cells move while the legalizer runs.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
