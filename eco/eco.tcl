@@ -15,7 +15,7 @@ proc route_changed {from to} {
 }
 
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-if {$resume ni {swap buffer fix}} {
+if {$resume ni {swap buffer fix hold}} {
     # EGRESS BUS
     # Pins, port buffers and repeaters on the base's routed top, then a detailed
     # route, so that the rounds time the new wires as extracted.
@@ -35,7 +35,7 @@ if {$resume ni {swap buffer fix}} {
     run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
 }
 
-if {$resume ni {buffer fix}} {
+if {$resume ni {buffer fix hold}} {
     # SLEW
     # The flow's swap, which also notes in eco.short whether setup or slew still
     # misses. ECO_RESUME=swap starts here from the saved eco.odb.
@@ -87,7 +87,7 @@ proc buffer_and_route {log limit stage routed suffix} {
     }
 }
 
-if {$resume ne "fix"} {
+if {$resume ni {fix hold}} {
     buffer_and_route slew_buffer 300 eco_buffered eco_buffered_routed buffered
 }
 
@@ -102,7 +102,20 @@ if {$resume ne "fix"} {
 # (a pin without access point) on pins that nothing had changed. When a pin
 # still misses after this, the revision is left for sign-off to judge.
 # ECO_RESUME=fix starts here.
-buffer_and_route slew_fix liberty eco_fixed eco_fixed_full full
+if {$resume ne "hold"} {
+    buffer_and_route slew_fix liberty eco_fixed eco_fixed_full full
+}
+
+# HOLD AFTER THE LAST ROUTE
+# As the base's: cells of paths short of hold at FF take a slower threshold
+# of the same layout (flow/pse_top/hold_swap.tcl). ECO_RESUME=hold starts
+# here.
+foreach {mode fresh} {func 1 shift 0} {
+    run_session [file join $flow_copy pse_top hold_swap.tcl] hold_swap_$mode [dict create FLOW_SWAP_DB eco \
+        FLOW_HOLD_STEP hold FLOW_MODE $mode FLOW_HOLD_FRESH $fresh]
+}
+run_session [file join $flow_copy pse_top hold_swap.tcl] hold_swap_setup [dict create FLOW_SWAP_DB eco \
+    FLOW_HOLD_STEP setup FLOW_HOLD_FRESH 0]
 
 # FILL AND GDS
 run_session [file join $flow_copy finish.tcl] finish [dict create FLOW_FINISH_FROM eco]

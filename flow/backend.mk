@@ -20,7 +20,7 @@ FINISH_FILES_pse_top = $(SLICE)/final.gds
 # mode at a time, and routes it again.
 FINISH_FROM_pse_slice = route
 FINISH_FROM_pse_top = eco
-$(TOP)/eco.sum: FORCE flow/pse_top/eco.tcl flow/pse_top/eco_round.tcl flow/pse_top/eco_route.tcl flow/pse_top/strip_nets.tcl flow/pse_top/slew_swap.tcl flow/pse_top/slew_buffer.tcl \
+$(TOP)/eco.sum: FORCE flow/pse_top/eco.tcl flow/pse_top/eco_round.tcl flow/pse_top/eco_route.tcl flow/pse_top/strip_nets.tcl flow/pse_top/slew_swap.tcl flow/pse_top/slew_buffer.tcl flow/pse_top/hold_swap.tcl \
     flow/pse_top/session.tcl flow/extract.tcl \
     $(FLOW_TCL) $(SIGNOFF_SDC) \
     $(TOP)/route.odb $(TOP_SDC) $(LEVEL_FILES_pse_top)

@@ -6,8 +6,10 @@
 # 320 ps on the cells behind the pins less a margin for the level's own
 # wire, which is checked here. Call it after the model is written, since it
 # sets the input transition.
+set input_slew_limit 300.0
+
 proc limit_input_slew {lib_file} {
-    set input_limit 300.0
+    set input_limit $::input_slew_limit
     set cell_limit 320.0
     set_input_transition $input_limit [all_inputs]
     set worst_gain 0.0

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] session.tcl]
 # follows the last. Nets stripped by an earlier round are timed without
 # wires in the later ones, which reads them a little fast.
 set resume [expr {[info exists ::env(FLOW_ECO_RESUME)] ? $::env(FLOW_ECO_RESUME) : ""}]
-if {$resume ni {swap buffer}} {
+if {$resume ni {swap buffer hold}} {
     run_rounds route eco
     # Every signal wire is then taken off and the top is routed again from the
     # guides. An incremental route of the touched nets stopped on a pin without
@@ -19,7 +19,7 @@ if {$resume ni {swap buffer}} {
     run_session eco_route.tcl eco_route_all [dict create FLOW_REPAIR_FROM eco_ss_func_all]
 }
 
-if {$resume ne "buffer"} {
+if {$resume ni {buffer hold}} {
     # SLEW
     # Drivers near Liberty's slew limit after the route take their LVT cell,
     # whose layout is the same (flow/pse_top/slew_swap.tcl). The session notes
@@ -52,13 +52,26 @@ if {$resume ne "buffer"} {
 # (flow/pse_top/slew_buffer.tcl), and the top is routed once more from the
 # guides, with the last swap after it. FLOW_ECO_RESUME=buffer starts here
 # from the saved eco.odb.
-run_session slew_buffer.tcl slew_buffer [dict create FLOW_BUFFER_DB eco]
-set in [open [file join $build_dir eco_buffered.count]]
-set buffers [string trim [read $in]]
-close $in
-if {$buffers > 0} {
-    run_session strip_nets.tcl strip_buffered [dict create FLOW_STRIP_FROM eco_buffered \
-        FLOW_STRIP_TO eco_buffered_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
-    run_session eco_route.tcl eco_route_buffered [dict create FLOW_REPAIR_FROM eco_buffered_all]
-    run_session slew_swap.tcl slew_swap_buffered [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]
+if {$resume ne "hold"} {
+    run_session slew_buffer.tcl slew_buffer [dict create FLOW_BUFFER_DB eco]
+    set in [open [file join $build_dir eco_buffered.count]]
+    set buffers [string trim [read $in]]
+    close $in
+    if {$buffers > 0} {
+        run_session strip_nets.tcl strip_buffered [dict create FLOW_STRIP_FROM eco_buffered \
+            FLOW_STRIP_TO eco_buffered_all FLOW_STRIP_ALL 1 FLOW_STRIP_PINS {}]
+        run_session eco_route.tcl eco_route_buffered [dict create FLOW_REPAIR_FROM eco_buffered_all]
+        run_session slew_swap.tcl slew_swap_buffered [dict create FLOW_SWAP_DB eco FLOW_SWAP_SETUP 1]
+    }
 }
+
+# HOLD AFTER THE LAST ROUTE
+# Nothing after the last route repairs hold, so the cells of a path short
+# of it at FF take a slower threshold of the same layout, and a swap that
+# leaves its path short of setup at SS is taken back
+# (flow/pse_top/hold_swap.tcl). FLOW_ECO_RESUME=hold starts here.
+foreach {mode fresh} {func 1 shift 0} {
+    run_session hold_swap.tcl hold_swap_$mode [dict create FLOW_SWAP_DB eco FLOW_HOLD_STEP hold \
+        FLOW_MODE $mode FLOW_HOLD_FRESH $fresh]
+}
+run_session hold_swap.tcl hold_swap_setup [dict create FLOW_SWAP_DB eco FLOW_HOLD_STEP setup FLOW_HOLD_FRESH 0]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] .. input_slew.tcl]
 
 # SLEW BUFFERS AFTER THE LAST SWAP
 # A pin whose extracted slew at SS is still over Liberty's 320 ps after the
@@ -97,10 +98,30 @@ foreach line [split $text \n] {
 # A net that brings too slow an edge to a slice pin most often feeds the
 # same pin of all four slices across the die, and a buffer at one load
 # leaves the long trunk as it was. The resizer repairs the whole net, with
-# a 20% margin under the view's limit for the routes that follow.
+# a 20% margin under the views' limit for the routes that follow. Nets
+# within that margin are repaired too: on the base of clean build 4 the
+# route after the repair of only the nets over the limit took four others
+# from under 300 ps to up to 347 ps (u_slice1/scan_in[0]).
+set slice_margin 20
+set near [expr {$input_slew_limit * (100 - $slice_margin) / 100.0}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {![llength $pin]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set net [[$iterm getNet] getName]
+        if {$slew > $near && $net ni $slice_nets} {
+            puts [format "slice pin near the limit: %s %.1f ps" [get_full_name $pin] $slew]
+            lappend slice_nets $net
+        }
+    }
+}
 foreach name $slice_nets {
     puts "slice net: $name"
-    rsz::repair_net_cmd [get_nets $name] 0 20 0
+    rsz::repair_net_cmd [get_nets $name] 0 $slice_margin 0
 }
 if {[llength $slice_nets]} {
     puts "after the repairs of nets into the slices, as the resizer estimates them:"
