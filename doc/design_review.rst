@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Moving the egress registers to spare leaves in the south strip for the ECO breaks the port-register window with the tree frozen, and nearly uses up the instance limit.
      - serious
      - The egress registers stay on their leaves in the east strip. Only the port buffers move, with repeaters on the longer nets, and the south strip is kept at low density.
-     - ECO sign-off run (signoff/pse_top_eco.toml, [frozen] with the clock tree kept) and our count of added and moved instances (checks/eco_changes.tcl): on the base of clean build 4 the frozen check passed in a whole SIGNOFF PASS run and 7.09% of the top's instances changed, 0% of the slice's, no flop added (clean build 4, ECO revision)
+     - ECO sign-off run (signoff/pse_top_eco.toml, [frozen] with the clock tree kept) and our count of added and moved instances (checks/eco_changes.tcl): on the base of clean build 4 the frozen check passed in a whole SIGNOFF PASS run and 7.10% of the top's instances changed, 0% of the slice's, no flop added (slice pins 1, ECO revision)
    * - 9
      - The slice outline left no room for scan, hold buffers and repair (about 62% after growth at 88 x 115 um) and 115 um is not a multiple of 2.16 um.
      - minor

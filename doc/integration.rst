@@ -1,7 +1,7 @@
 Actinolite-PSE integration
 ==========================
 
-The chip takes the engine as one hard block, ``pse_top``, with metal up to M7. It holds the four ``pse_slice`` instances (M1-M5), the descriptor and route tables and the top's own logic, and it is 251.86 x 330.48 um in the layouts of clean build 4, both revisions. This note gives what chip integration needs from each revision of the block. Ports, formats and registers are in the interface note, and the budgets are derived in the plan.
+The chip takes the engine as one hard block, ``pse_top``, with metal up to M7. It holds the four ``pse_slice`` instances (M1-M5), the descriptor and route tables and the top's own logic, and it is 251.86 x 330.48 um in both revisions. This note gives what chip integration needs from each revision of the block. Ports, formats and registers are in the interface note, and the budgets are derived in the plan.
 
 Revisions
 ---------
@@ -14,15 +14,15 @@ Revisions
      - changes
      - state
    * - base
-     - clean build 4, from the RTL with the reset registers (the slice's stages repeated byte for byte in a fresh run)
-     - The reset synchronizers' outputs reach logic outside their own domain through registers (Actinolite-PSE interface, Resets).
-     - Revision 1.1: SIGNOFF PASS at pse_slice and pse_top in clean build 4, and with ``--release`` on the same databases (clean build 4, release runs). Setup +8.2 ps at SS, hold +6.8 ps at FF, static IR drop 0.78% (est.), port skew 53.1 ps.
+     - clean build 4, from the RTL with the reset registers (the slice's stages repeated byte for byte in a fresh run), with the nets into the slices repaired to the slice views' input slew limit (slice pins 1)
+     - The reset synchronizers' outputs reach logic outside their own domain through registers (Actinolite-PSE interface, Resets). Every input of the slice's views and of the top's views has a 300-ps slew limit.
+     - Revision 1.2: SIGNOFF PASS at pse_slice (clean build 4) and pse_top (slice pins 1), and with ``--release``. Setup +0.3 ps at SS, hold +5.1 ps at FF, static IR drop 0.78% (est.), port skew 51.9 ps.
    * - ECO
-     - the ECO revision of clean build 4, on its base's routed top
+     - the ECO revision of clean build 4, on its base's routed top, with the nets into the slices repaired to the same limit (slice pins 1)
      - Fabric budgets rise from 530 to 645 ps, and the egress bus moves to the east half of the south edge (Actinolite-PSE plan, Budgets and Levels and floorplan).
-     - Revision 1.1: SIGNOFF PASS at pse_top_eco in clean build 4, and with ``--release`` on the same database, with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the RTL. Setup +3.5 ps at SS, hold +4.0 ps at FF, static IR drop 0.81% (est.), port skew 39.9 ps. The slice is the base's.
+     - Revision 1.2: SIGNOFF PASS at pse_top_eco (slice pins 1), and with ``--release``, with its frozen table (clock tree, outline, logic and every other pin) and equivalence with the RTL. Setup +7.8 ps at SS, hold +0.18 ps at FF, static IR drop 0.81% (est.), port skew 42.9 ps. The slice is the base's.
 
-In both sign-off runs every port budget is met as it is timed. The pin and scan chain tables below were printed again by ``flow/integration_tables.tcl`` from the final databases of clean build 4, both revisions. The pin tables came out identical to those of clean build 2 and top ECO revision 3; the scan chain table differs in chain 7, which holds the two new reset registers.
+In both sign-off runs every port budget is met as it is timed. The pin and scan chain tables below were printed again by ``flow/integration_tables.tcl`` from the final databases of slice pins 1, both revisions, and came out as those of clean build 4. The pin tables are those of clean build 2 and top ECO revision 3; the scan chain table differs from them in chain 7, which holds the two new reset registers.
 
 Hand-off views
 --------------
@@ -61,7 +61,7 @@ Notes on the views:
 - A timing model is written with one corner in the session, because with several corners loaded every view gets the slow corner's clock-to-output. No driver is set on clk, because ``write_timing_model`` would count it into every arc. The slice's model has no input drivers at all and is written exactly as the flow writes the slice's views for the top.
 - The models are written in the functional mode with scan_en left free, so they carry the scan ports' arcs. The shift mode is timed from the SDC with the netlist and SPEF.
 - The top's netlist instantiates ``pse_slice`` and the tables as cells. The slice's netlist is in its own folder.
-- The slice's model states no slew limit on its inputs, because ``write_timing_model`` writes none, so a tool that times the top with it judges no slew at a slice pin. The cells behind those pins have Liberty's 320 ps at SS. Flat timing of both levels (``make check-flat``) reads pins over that limit in both revisions of clean build 4 (see Known misses).
+- Every input of each model has a max_transition of 300 ps, which ``write_timing_model`` does not write and ``flow/input_slew.tcl`` adds. The cells behind the pins have Liberty's 320 ps. Driven at 300 ps, the level's own wire adds at most 17.2 ps behind a slice pin (clk) and 0.6 ps behind a top pin, as the session that writes the views checks. The chip must therefore bring every input of ``pse_top`` to its pin within 300 ps, at every corner. The top's flow repairs its nets into the slices to the slice's limit, and sign-off judges it.
 - The written SDC holds the budgets as numbers, each as an offset from the clock arrival at a reference register (``-reference_pin``) that stands for the mean arrival, and needs none of the procedures that the project's SDC sources. Every port is driven by a BUFx4_ASAP7_75t_R and loaded by 3 fF, as sign-off times it.
 
 The top's model carries no arcs for the AXI ports. ``write_timing_model`` relates a check only to a clock that is defined on a port, and axi_clk is generated inside the block. The arcs of axi_clk_out also name axi_clk_out itself as their related pin. The AXI interface is therefore integrated against its budgets (see Port budgets) or timed with the netlist, SPEF and SDC.
@@ -69,7 +69,7 @@ The top's model carries no arcs for the AXI ports. ``write_timing_model`` relate
 Pins
 ----
 
-The table gives the pins of the base revision as ``flow/integration_tables.tcl`` reads them from the final database of clean build 4. Each row is a run of pins of one port or bus along one edge, with its first and last pin position measured from the south end (west and east edges) or the west end (south and north edges). Fabric port 0 is at the north end of the west and east edges. clk enters the north edge above the channel between the slice columns, so that the clock trunk runs straight down to the root gates.
+The table gives the pins of the base revision as ``flow/integration_tables.tcl`` reads them from the final database of slice pins 1. Each row is a run of pins of one port or bus along one edge, with its first and last pin position measured from the south end (west and east edges) or the west end (south and north edges). Fabric port 0 is at the north end of the west and east edges. clk enters the north edge above the channel between the slice columns, so that the clock trunk runs straight down to the root gates.
 
 .. list-table:: Pins of pse_top (251.86 x 330.48 um)
    :header-rows: 1
@@ -439,7 +439,7 @@ The table is printed again from every new layout. Since top back end 3 the slice
 ECO pin map
 ~~~~~~~~~~~
 
-The ECO revision moves the egress bus to the east half of the south edge; every other pin stays where the base has it. The crossbar faces the south edge and reads the ports 3, 2, 1, 0 from west to east, as it read them on the east edge from south to north. Each port keeps its valid, its flit bits in ascending order and its credit together, all on M5 at the south edge, 0.024 um wide, on the M5 tracks, with neighbours 0.192 or 0.240 um apart. ``flow/integration_tables.tcl`` printed the rows below from the ECO revision's final database (clean build 4, ``TOP_DB=build/pse_top_eco/pse_top/final.odb``). Its other pins and its scan chains print as the base's.
+The ECO revision moves the egress bus to the east half of the south edge; every other pin stays where the base has it. The crossbar faces the south edge and reads the ports 3, 2, 1, 0 from west to east, as it read them on the east edge from south to north. Each port keeps its valid, its flit bits in ascending order and its credit together, all on M5 at the south edge, 0.024 um wide, on the M5 tracks, with neighbours 0.192 or 0.240 um apart. ``flow/integration_tables.tcl`` printed the rows below from the ECO revision's final database (slice pins 1, ``TOP_DB=build/pse_top_eco/pse_top/final.odb``). Its other pins and its scan chains print as the base's.
 
 .. list-table:: Egress pins of the ECO revision (south edge, from the west end)
    :header-rows: 1
@@ -558,27 +558,27 @@ The sign-off runs (port skew) and our flat clock-tree script (``make check-clock
    :header-rows: 1
 
    * - figure
-     - base (clean build 4)
-     - ECO (clean build 4)
+     - base (slice pins 1)
+     - ECO (slice pins 1)
      - limit
    * - insertion delay of clk at SS
-     - 581.4 ps
+     - 582.9 ps
      - 586.7 ps
      - 600 ps
    * - insertion delay of axi_clk at SS
-     - 685.4 ps
-     - 702.7 ps
+     - 686.6 ps
+     - 700.2 ps
      - 715 ps
    * - skew over every register of both levels
-     - 94.9 ps at SS, 64.4 ps at FF
-     - 83.1 ps at SS, 51.3 ps at FF
+     - 95.8 ps at SS, 61.0 ps at FF
+     - 84.8 ps at SS, 52.4 ps at FF
      - 100 ps
    * - port skew on clk at SS
-     - 53.1 ps
-     - 39.9 ps
+     - 51.9 ps
+     - 42.9 ps
      - 58.8 ps
 
-The ECO revision keeps the base's clock tree cells; its routes from the guides laid the tree's wires again, so its figures differ from the base's. The base's skew at SS is 5.1 ps under its limit, and its port skew 5.7 ps under.
+The ECO revision keeps the base's clock tree cells; its routes from the guides laid the tree's wires again, so its figures differ from the base's. The base's skew at SS is 4.2 ps under its limit, and its port skew 6.9 ps under.
 
 Resets
 ------
@@ -606,7 +606,7 @@ The divider is held while both resets are asserted (see Clocks), so once it stop
 Port budgets
 ------------
 
-A budget is the outside share of a path. For an input it is the latest arrival at the pin after the reference edge, and for an output it is the time that the chip needs after the pin, setup included. Fabric budgets are counted from the mean clock arrival at the port registers and AXI budgets from the edge of axi_clk_out at its pin. The minimum delay is 0 ps on every port, which leaves hold at the ports to the block. Both revisions meet it (hold at FF +6.8 ps in the base and +4.0 ps in the ECO revision).
+A budget is the outside share of a path. For an input it is the latest arrival at the pin after the reference edge, and for an output it is the time that the chip needs after the pin, setup included. Fabric budgets are counted from the mean clock arrival at the port registers and AXI budgets from the edge of axi_clk_out at its pin. The minimum delay is 0 ps on every port, which leaves hold at the ports to the block. Both revisions meet it (hold at FF +5.1 ps in the base and +0.18 ps in the ECO revision).
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +651,7 @@ Test mode and scan
 
 In the shift mode (test_mode = 1, scan_en = 1) scan_clk enters on clk at 5 ns, the divider is bypassed and every clock gate is open. test_mode is static. The top has eight chains from ``scan_in[c]`` to ``scan_out[c]``. Each runs from the port through chain c / 4 of slice c mod 4 and then through a segment of the top's flops to ``scan_out[c]``, so the slices' scan inputs are joined as in the RTL. After the clock tree, each chain is linked again leaf by leaf, so neighbours in a chain share a clock leaf.
 
-The table below was traced from scan_out back to scan_in over buffers, inverters and scan flops in the final databases of clean build 4, both levels.
+The table below was traced from scan_out back to scan_in over buffers, inverters and scan flops in the final databases of slice pins 1, both levels.
 
 .. list-table:: Scan chains of pse_top
    :header-rows: 1
@@ -711,7 +711,7 @@ The table below was traced from scan_out back to scan_in over buffers, inverters
      - after the slice
      - 3878
 
-Because the kit's scan flops invert, a pattern arrives inverted at scan_out when the chain has an odd number of flops (Actinolite-PSE interface, Test mode). On clean build 4, in both revisions, our scan-shift simulation (``make check-scan`` and ``make check-eco``) found every one of the 31,045 scan flops on exactly one chain, and each pattern arrived after 3,878 to 3,881 edges with no unknown bit.
+Because the kit's scan flops invert, a pattern arrives inverted at scan_out when the chain has an odd number of flops (Actinolite-PSE interface, Test mode). On slice pins 1, in both revisions, our scan-shift simulation (``make check-scan`` and ``make check-eco``) found every one of the 31,045 scan flops on exactly one chain, and each pattern arrived after 3,878 to 3,881 edges with no unknown bit.
 
 Power and IR drop
 -----------------
@@ -732,19 +732,19 @@ Every figure below was measured by the sign-off command or our scripts in the na
    * - top power on the workload, base
      - 182.9 mW (est.), of it 157.3 mW in the four slices and the tables
      -
-     - clean build 4
+     - slice pins 1 (base)
    * - top power on the workload, ECO revision
      - 186.4 mW (est.), of it 157.3 mW in the four slices and the tables
      -
-     - clean build 4 (ECO revision)
+     - slice pins 1 (ECO revision)
    * - engine standard-cell power, workload and idle, base
-     - 101.5 mW and 2.872 mW, a ratio of 2.8% (est.)
+     - 101.5 mW and 2.874 mW, a ratio of 2.8% (est.)
      - 15%
-     - clean build 4 (``make check-idle-power``)
+     - slice pins 1 (``make check-idle-power``)
    * - engine standard-cell power, workload and idle, ECO revision
      - 105.1 mW and 2.891 mW, a ratio of 2.8% (est.)
      - 15%
-     - clean build 4 (``make check-eco``)
+     - slice pins 1 (our scripts of ``make check-eco``)
    * - static IR drop in the slice
      - 1.49% (est.)
      - 1.5%
@@ -752,11 +752,11 @@ Every figure below was measured by the sign-off command or our scripts in the na
    * - static IR drop in the top, base
      - 0.78% (est.)
      - 1.5%
-     - clean build 4
+     - slice pins 1 (base)
    * - static IR drop in the top, ECO revision
      - 0.81% (est.)
      - 1.5%
-     - clean build 4 (ECO revision)
+     - slice pins 1 (ECO revision)
 
 The top's run counts each slice as one block at the 37.97 mW of the slice's own run, so its macro share (157.3 mW) holds the four slices (151.9 mW) and the top's tables together; the top's own standard cells take 25.6 mW (base) and 29.1 mW (ECO revision) in the idle-power script's workload runs. The engine's idle ratio sums the top and four times the slice's power measured on ``u_slice0`` in the top's bench, without the macros.
 
@@ -768,9 +768,9 @@ What rests on estimates
 - The stores and tables have a typical view only. Their timing at SS and FF is the typical view with 10% derate on each side, so every timing model and slack that crosses them is an estimate.
 - Every power and IR figure in this note is an estimate, for the reason above: the macros' power is their typical-only Liberty's.
 - The stores and tables have no layout, so DRC and LVS do not cover them and the chip's merge must supply them.
-- ``make handoff`` was run on the final layouts of clean build 4 (slice, base top and the ECO revision's top); it wrote every view listed under Hand-off views. The views themselves were not timed again against the layouts here.
+- ``make handoff`` was run on the final layouts of slice pins 1 (the slice of clean build 4, the base top and the ECO revision's top); it wrote every view listed under Hand-off views. The views themselves were not timed again against the layouts here.
 
 Known misses
 ------------
 
-- Slews at the slice inputs. Flat timing of both levels (``make check-flat``, netlists and extracted parasitics of both levels) reads pins over Liberty's 320-ps limit behind slice inputs in both revisions of clean build 4: in the base 45 pins at SS, the worst 472.3 ps at u_slice2/hold4538/A (behind cfg_rank[4]), and 13 at FF; in the ECO revision 4 pins at SS, the worst 340.3 ps at u_slice0/hold4534/A (behind cfg_rank[5]), and none at FF. The top drives the slices' configuration inputs (cfg_rank, cfg_size, cfg_slot, cfg_valid) from single buffers over wires that reach all four slices, and neither the top's flow nor sign-off limits the slew at a slice pin, because the slice's model states no limit there. Sign-off passes both revisions. The mend, a limit on the slice pins that the top's flow and sign-off read and a new layout of the top, was not made.
+- None is known. The thinnest margins are setup +0.3 ps at SS in the base and hold +0.18 ps at FF (shift mode) in the ECO revision.
