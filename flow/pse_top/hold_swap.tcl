@@ -18,31 +18,6 @@ set hold_margin 3.0
 set setup_margin 10.0
 set swaps_file [file join $build_dir $stage.hold_swaps]
 
-proc slower_master {master} {
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-        return ""
-    }
-    if {[regsub {_SL$} $master {_L} slower] || [regsub {_L$} $master {_R} slower]} {
-        return $slower
-    }
-    return ""
-}
-
-proc path_cells {path block} {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set name [get_full_name $pin]
-        set cut [string last / $name]
-        if {$cut < 0} continue
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
-        lappend cells $inst
-    }
-    return $cells
-}
-
 read_db [file join $build_dir $stage.odb]
 set block [ord::get_db_block]
 set swaps {}
@@ -72,11 +47,8 @@ if {$step eq "hold"} {
         set swapped_here 0
         foreach inst [lreverse [path_cells $path $block]] {
             set master [[$inst getMaster] getName]
-            set slower [slower_master $master]
+            set slower [swap_threshold $inst slower]
             if {$slower eq ""} continue
-            set new [[ord::get_db] findMaster $slower]
-            if {$new eq "NULL"} continue
-            $inst swapMaster $new
             lappend swaps [list [$inst getName] $master $slower]
             puts [format "hold %s: %s %s -> %s (path to %s, %.1f ps)" $mode [$inst getName] $master $slower \
                       $endpoint [get_property $path slack]]

@@ -74,3 +74,54 @@ proc route_globally {congestion} {
     }
     estimate_parasitics -global_routing
 }
+
+# The next threshold of the same function, size and layout, so that a swap
+# changes no wire: faster runs RVT, LVT, SLVT, and slower the other way.
+# Registers and gates keep theirs.
+proc next_threshold {master direction} {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        return ""
+    }
+    set order {_R _L _SL}
+    if {$direction eq "slower"} {
+        set order [lreverse $order]
+    }
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        if {[regsub "${from}\$" $master $to next]} {
+            return $next
+        }
+    }
+    return ""
+}
+
+# The combinational and buffer cells that drive a timing path's points,
+# without the clock tree and the slices
+proc path_cells {path block} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name $pin]
+        set cut [string last / $name]
+        if {$cut < 0} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Swaps an instance to its next threshold in the direction given and
+# returns the new cell's name, or "" when it has none
+proc swap_threshold {inst direction} {
+    set next [next_threshold [[$inst getMaster] getName] $direction]
+    if {$next eq ""} {
+        return ""
+    }
+    set new [[ord::get_db] findMaster $next]
+    if {$new eq "NULL"} {
+        return ""
+    }
+    $inst swapMaster $new
+    return $next
+}

@@ -1,19 +1,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
-# The next faster threshold of the same function, size and layout, so that
-# a swap changes no wire: RVT to LVT, LVT to SLVT. Registers and gates keep
-# theirs.
-proc faster_master {master} {
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-        return ""
-    }
-    if {[regsub {_R$} $master {_L} faster] || [regsub {_L$} $master {_SL} faster]} {
-        return $faster
-    }
-    return ""
-}
-
 # SLEW AFTER THE LAST ROUTE
 # When the post-route ECO has to route every net again from the guides,
 # wires change after its rounds, and a slew can pass Liberty's 320 ps at
@@ -55,11 +42,9 @@ foreach line [split $text \n] {
     }
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
     set master [[$driver getMaster] getName]
-    set faster [faster_master $master]
-    if {$faster eq "" || (!$final_swap && ![string match *_R $master])} continue
-    set new [[ord::get_db] findMaster $faster]
-    if {$new eq "NULL"} continue
-    $driver swapMaster $new
+    if {!$final_swap && ![string match *_R $master]} continue
+    set faster [swap_threshold $driver faster]
+    if {$faster eq ""} continue
     puts "slew: [$driver getName] $master -> $faster (for $pin)"
     incr swapped
 }
@@ -100,20 +85,10 @@ while 1 {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {$endpoint in $stuck} break
     set swapped_here 0
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set name [get_full_name $pin]
-        set cut [string last / $name]
-        if {$cut < 0} continue
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match clkbuf* [$inst getName]]} continue
+    foreach inst [path_cells $path $block] {
         set master [[$inst getMaster] getName]
-        set faster [faster_master $master]
+        set faster [swap_threshold $inst faster]
         if {$faster eq ""} continue
-        set new [[ord::get_db] findMaster $faster]
-        if {$new eq "NULL"} continue
-        $inst swapMaster $new
         puts [format "setup: %s %s -> %s (path to %s, %.1f ps)" [$inst getName] $master $faster $endpoint \
             [get_property $path slack]]
         incr swapped_here
