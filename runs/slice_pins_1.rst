@@ -22,7 +22,7 @@ The revision resumed at its last slew fix (``ECO_RESUME=fix``, flow of 9fd4e7e) 
    FAIL  slack        41 of 42 items passed, 301 s
          fail hold/shift/FF: -0.000275 ns (at least 0), axi_wdata[28] to u_axi_slave/host_wdata[28]$_DFFE_PP_/D
 
-The path runs from the port through three hold buffers and two gates in RVT to an AO21x1 in LVT. The hold swap (``ECO_RESUME=hold``, flow of fa656ba) took that AO21x1 to RVT. The flow read -0.28 ps before the swap and +0.18 ps after it. The path to host_wdata[3] is the worst left, with no cell left to swap, and every other func and shift path held by 3 ps or more. The swap kept its setup.
+The path runs from the port through three hold buffers and two gates in RVT to an AO21x1 in LVT. The hold swap (``ECO_RESUME=hold``, flow of fa656ba) took that AO21x1 to RVT. The flow read -0.28 ps before the swap and +0.18 ps after it. The path to host_wdata[3] is then the worst, with no cell left to swap, and the step stops at such a path, so paths between +0.18 and +3 ps were left as they were. The swap kept its setup.
 
 .. code-block:: text
 
@@ -35,7 +35,7 @@ Sign-off (``-j 6``, 23:03 to 23:34, build/signoff/pinslew_pse_top_eco) read setu
 Base
 ----
 
-The first trial (flow of 9fd4e7e, ``FLOW_ECO_RESUME=buffer`` from the signed-off eco.odb) repaired the 22 nets over 300 ps with 43 cells and routed from the guides (35.5 min, 0 violations, setup +8.31 ps at SS). The route then took four other nets over 300 ps at seven slice pins, the worst u_slice1/scan_in[0] at 347.2 ps and cfg_rank[2] at 312.6 ps. That layout was set aside before its sign-off ended. This is why nets within 20% of the limit are now repaired as well.
+The first trial (flow of 9fd4e7e, ``FLOW_ECO_RESUME=buffer`` from the signed-off eco.odb) repaired the 22 nets over 300 ps with 43 cells and routed from the guides (35.5 min, 0 violations, setup +8.31 ps at SS). The route then took seven slice pins of nets that had not been repaired over 300 ps, the worst u_slice1/scan_in[0] at 347.2 ps and cfg_rank[2] at 312.6 ps. That layout was set aside before its sign-off ended. This is why nets within 20% of the limit are now repaired as well.
 
 The second trial started again from the signed-off eco.odb with the flow of fa656ba. It repaired 44 nets (22 over 300 ps, 22 between 240 and 300 ps) with 78 cells, routed from the guides, and read setup +0.33 ps at SS, hold +10.3 ps at SS, and no slice pin or cell pin over 300 ps. The hold swap found nothing under 3 ps (FF func +5.10 ps, shift +5.75 ps).
 

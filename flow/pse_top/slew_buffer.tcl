@@ -100,8 +100,9 @@ foreach line [split $text \n] {
 # leaves the long trunk as it was. The resizer repairs the whole net, with
 # a 20% margin under the views' limit for the routes that follow. Nets
 # within that margin are repaired too: on the base of clean build 4 the
-# route after the repair of only the nets over the limit took four others
-# from under 300 ps to up to 347 ps (u_slice1/scan_in[0]).
+# route after the repair of only the nets over the limit took seven slice
+# pins of other nets from under 300 ps to up to 347 ps
+# (u_slice1/scan_in[0]).
 set slice_margin 20
 set near [expr {$input_slew_limit * (100 - $slice_margin) / 100.0}]
 foreach inst [$block getInsts] {
