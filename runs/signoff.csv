@@ -27,19 +27,19 @@ pse_top,bench_unsteered_combine_gbps,321.99
 pse_top,bench_workload_end_ns,8839.99
 pse_top,bench_workload_start_ns,8540.11
 pse_top,bench_workload_window_cycles,256
-pse_top,cell_area_um2,5406.32
+pse_top,cell_area_um2,5412.01
 pse_top,core_area_um2,82122
 pse_top,die_area_um2,83233.4
 pse_top,excepted_endpoints,32
 pse_top,exceptions,7
-pse_top,hold_slack_ns,0.006804
+pse_top,hold_slack_ns,0.005096
 pse_top,max_delays_ns,1
 pse_top,period_ns,1.1765
-pse_top,power_mw,182.922
-pse_top,setup_slack_ns,0.008249
+pse_top,power_mw,182.939
+pse_top,setup_slack_ns,0.000334
 pse_top,synth_cells,27109
 pse_top,timed_endpoints,31489
-pse_top,wire_length_um,467265
+pse_top,wire_length_um,467494
 pse_top_eco,bench_combine_gbps,435.19
 pse_top_eco,bench_cycles,7878
 pse_top_eco,bench_idle_end_ns,10783.9
@@ -48,16 +48,16 @@ pse_top_eco,bench_unsteered_combine_gbps,321.99
 pse_top_eco,bench_workload_end_ns,8839.99
 pse_top_eco,bench_workload_start_ns,8540.11
 pse_top_eco,bench_workload_window_cycles,256
-pse_top_eco,cell_area_um2,5655.8
+pse_top_eco,cell_area_um2,5656.17
 pse_top_eco,core_area_um2,82122
 pse_top_eco,die_area_um2,83233.4
 pse_top_eco,excepted_endpoints,32
 pse_top_eco,exceptions,7
-pse_top_eco,hold_slack_ns,0.003981
+pse_top_eco,hold_slack_ns,0.00018
 pse_top_eco,max_delays_ns,1
 pse_top_eco,period_ns,1.1765
-pse_top_eco,power_mw,186.446
-pse_top_eco,setup_slack_ns,0.003469
+pse_top_eco,power_mw,186.45
+pse_top_eco,setup_slack_ns,0.007832
 pse_top_eco,synth_cells,27109
 pse_top_eco,timed_endpoints,31489
-pse_top_eco,wire_length_um,625238
+pse_top_eco,wire_length_um,625252
