@@ -328,7 +328,7 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - interface_1.rst
    * - slice pins 1, base
      - pse_top
-     - the base of clean build 4 resumed at its slew-buffer step with a 300-ps limit on the slice views' inputs: 44 nets into the slices repaired (78 cells), a route from the guides, hold swap (none needed); SIGNOFF PASS (30 checks), flat slew passes
+     - the base of clean build 4 resumed at its slew-buffer step with a 300-ps limit on the slice views' inputs: 44 nets into the slices repaired (78 cells), a route from the guides, hold swap (none needed); SIGNOFF PASS (30 checks), also with --release; flat slew passes
      - +0.3
      - 0
      - +5.1
@@ -338,7 +338,7 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - slice_pins_1.rst
    * - slice pins 1, ECO revision
      - pse_top_eco
-     - the ECO revision of clean build 4 resumed at its last slew fix: 3 nets into the slices repaired (5 cells), a route from the guides; sign-off failed hold by 0.3 ps (shift, FF); one hold swap; SIGNOFF PASS (31 checks), flat slew passes
+     - the ECO revision of clean build 4 resumed at its last slew fix: 3 nets into the slices repaired (5 cells), a route from the guides; sign-off failed hold by 0.3 ps (shift, FF); one hold swap; SIGNOFF PASS (31 checks), also with --release; flat slew passes
      - +7.8
      - 0
      - +0.2

@@ -49,6 +49,20 @@ Sign-off (``-j 6``, 23:10 to 23:41, build/signoff/pinslew_pse_top):
 
 It read setup +0.33 ps at SS (the flow read +0.33 ps too), hold +5.1 ps at FF (func) and +5.75 ps (shift), port skew 51.9 ps, clock skew 95.8 ps, static IR drop 0.78% (est.) and 35,522 placed cells in the top, 317 more than in clean build 4 (78 from the repair).
 
+Record and release runs
+-----------------------
+
+Each top then ran once with ``--record`` (00:00 to 00:34, default folders build/signoff/pse_top and build/signoff/pse_top_eco), which wrote runs/signoff.csv, and once with ``--release`` (00:34 to 01:04, build/signoff/release_pse_top and release_pse_top_eco), on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS pse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS pse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+A first ``--release --record`` run stopped at once: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``. The slice's runs of clean build 4 (SIGNOFF PASS, and with ``--release``) stand, since its layout did not change. Only its views did, and the top's runs read those.
+
 Flat timing
 -----------
 

@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from slice pins 1 (build/pse_top/final.odb, flow of commit fa656ba). Made by `flow/picture.py`. The slice is in runs/pse_slice.png, and the ECO revision, with the egress bus on the south edge, in runs/pse_top_eco.png.*
 
-**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (release runs: see runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers.
+**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers.
 
 Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits, credit grants and the eight statements of runs/interface_1.rst, among them 13 cycles from fab_in to fab_out), the review table, the protocol models, the reference model and the RTL of both levels;
@@ -41,7 +41,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 | target | limit | base | ECO revision | run | commit |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release` (clean build 4); top: PASS (30 checks), RELEASE_BASE | PASS (31 checks, frozen and equivalence included), RELEASE_ECO | clean build 4 (slice); slice pins 1 | 7c2d213 (slice); fa656ba; 9fd4e7e and fa656ba |
+| sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release` (clean build 4); top: PASS (30 checks), and PASS with `--release` (30 checks, record included) | PASS (31 checks, frozen and equivalence included), and PASS with `--release` (31 checks, record included) | clean build 4 (slice); slice pins 1 | 7c2d213 (slice); fa656ba; 9fd4e7e and fa656ba |
 | core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +0.3 ps at SS, hold +5.1 ps at FF (func), +5.8 ps (shift) | setup +7.8 ps at SS, hold +6.0 ps at FF (func), +0.18 ps (shift) | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
 | fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
 | throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
