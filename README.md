@@ -21,10 +21,10 @@ Open:
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,490 placed cells (base) and 186,173 (ECO revision) in slice pins 1 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
-- the margins are the thinnest of the project: setup +0.3 ps at SS in the base, hold +0.18 ps at FF (shift mode, axi_wdata[3] and [28] into the AXI slave) in the ECO revision; the base's flat clock skew at SS is 95.8 ps against 100 ps and its port skew 51.9 ps against 58.8 ps;
+- the margins are the thinnest of the project: setup +0.3 ps at SS in the base, hold +0.18 ps at FF in the ECO revision (shift mode, from axi_wdata[3] into the AXI slave); the base's flat clock skew at SS is 95.8 ps against 100 ps and its port skew 51.9 ps against 58.8 ps;
 - neither top was laid out again from its placement with the new views: their placement, tree and global route never saw the slice pins' limit, and the repair came only at the last slew step; the ECO revision's slew fix ran with the flow of 9fd4e7e, which repairs only the nets over the limit, where the flow now also repairs those within 20% of it;
 - every route from the guides moves every wire: the route after the first trial's repair took seven slice pins of other nets over the limit (up to 347.2 ps), which is why nets near the limit are now repaired too; a route of only the changed nets, which would keep the other wires, stopped on DRT-1231 at pins that nothing had changed;
-- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps at most;
+- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps;
 - a full `make signoff` of this commit was not run, and it would lay both tops out again from the start, since the views are inputs of every top stage; a fresh run of the slice's stages gave the same final database byte for byte (its GDS differs only in time stamps); that the top's stages repeat is argued from the fixed thread count, not shown;
 - the reset registers are single flops behind the reset synchronizers, like the design's other reset fan-out registers, so a reset asserted within a flop's setup window can leave that flop metastable for part of a cycle;
 - the AXI-reset half of the fix is shown by the structural check alone: in zero-delay RTL simulation the register unit's state bits always change together, so no run shows that hang, and gate-level and timed simulation of the new registers was not run beyond sign-off's own gatesim;
