@@ -484,7 +484,7 @@ Flow
 
 1. ``eco/egress.tcl`` moves the pins (``eco/pins.tcl``), the port buffers and the register-side cells, adds the repeaters and legalizes them with every unchanged cell locked. It then takes every signal wire off, reads the revision's SDC (``eco/pse_top_func.sdc``, the base's functional SDC with the fabric delays raised) so that the clock nets stay on M4 and above, routes every net globally, times the egress paths at SS on the new guides and stops if either kind misses. Routed around the base's wires instead, 152 of the 2,517 repeater nets ran more than 30% longer than their run.
 2. ``eco/route.tcl`` routes the whole top in detail from those guides.
-3. The flow's four timing rounds (FF func, FF shift, SS shift, SS func) repair hold, setup and slew on extracted parasitics, run from a copy of ``flow/`` whose constraints folder names the revision's SDC. Every wire then comes off again for a route from the guides, the flow's ECO route times the result, and drivers near the slew limit take their LVT cell.
+3. The flow's four timing rounds (FF func, FF shift, SS shift, SS func) repair hold, setup and slew on extracted parasitics (the rounds at FF also give each path from an input port a 20-ps hold margin, with buffers ahead of its endpoint), run from a copy of ``flow/`` whose constraints folder names the revision's SDC. Every wire then comes off again for a route from the guides, the flow's ECO route times the result, and drivers near the slew limit take their LVT cell.
 4. When setup at SS or a slew still misses after that, a second pass, as in the base's post-route ECO: the four rounds again on the routed database, whose nets all have wires, and one more route from the guides. The last swap then takes slew drivers and the cells of paths that miss setup at SS to their next faster threshold of the same layout, and fill and GDS follow as in the base.
 
 ``make check-eco-changes`` counts the instances that the revision adds, moves, resizes or removes at each level against the base's database, with fill left out, and fails over 12% at the top or 5% in a slice, or on any register added or removed. ``make test-eco-changes`` shows it failing on a top with 13% of its cells moved and one new flop.

@@ -346,3 +346,13 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - 0
      - 37,205 placed cells (73.7%)
      - slice_pins_1.rst
+   * - input hold 1
+     - pse_top
+     - clean build 5 (empty build folder, make signoff) with a 20-ps hold margin for input paths in the rounds at FF: SIGNOFF PASS pse_slice; the top's rounds added 925 input-path buffers; not routed after the rounds at this commit. On the routed top before the ECO, 36 of 37 hold misses at FF were input paths of RVT buffers only (u_ingress_port3/pin_flit[8] at -3.11 ps)
+     - +8.7 (round)
+     -
+     - -23.7 (before the rounds)
+     -
+     - 0 (route)
+     -
+     - input_hold_1.rst

@@ -42,7 +42,24 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {$setup_round && ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]) > 0}]
 set hold_short [expr {$hold_slack < $eco_hold_margin}]
 set setup_short [expr {$setup_round && $setup_slack < $eco_setup_margin}]
-if {!$hold_short && !$setup_short && !$electrical} {
+
+# INPUT PORTS
+# A path from an input port counts from the mean clock arrival, and the
+# fabric input registers are clocked after it, so such a path holds by
+# its wire and a chain of buffers, all in RVT, the slowest threshold that
+# the top uses. The hold swap after the last route can only slow a cell
+# down, so it cannot mend these paths when that route moves their wires.
+# Their setup budgets leave hundreds of ps, so at FF they get a margin of
+# their own, input_hold_margin, met by buffers ahead of the endpoint
+# (below).
+set input_hold_margin 20
+set input_ports [all_inputs -no_clocks]
+proc input_hold_paths {margin} {
+    find_timing_paths -path_delay min -from $::input_ports -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1
+}
+set input_short [expr {$corner eq "FF" && [llength [input_hold_paths $input_hold_margin]] > 0}]
+if {!$hold_short && !$setup_short && !$electrical && !$input_short} {
     puts "nothing to repair"
     write_stage $stage
     exit 0
@@ -83,6 +100,54 @@ if {$setup_short} {
 }
 if {$hold_short} {
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
+
+# Each pass gives every input path still under input_hold_margin one
+# RVT buffer ahead of its endpoint, beside the endpoint's cell; the new
+# nets are timed without wires until they are routed.
+proc free_input_buffer {block prefix} {
+    while 1 {
+        incr ::input_buffer_index
+        set name $prefix$::input_buffer_index
+        if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+            return $name
+        }
+    }
+}
+if {$corner eq "FF"} {
+    set ::input_buffer_index 0
+    set block [ord::get_db_block]
+    set input_buffers 0
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set paths [input_hold_paths $input_hold_margin]
+        if {![llength $paths]} break
+        set endpoints [dict create]
+        foreach path $paths {
+            set pin [get_property $path endpoint]
+            dict set endpoints [get_full_name $pin] $pin
+        }
+        puts [format "input hold pass %d: %d endpoints under %.0f ps, worst %.2f ps" $pass [dict size $endpoints] \
+                  $input_hold_margin [get_property [lindex $paths 0] slack]]
+        dict for {endpoint pin} $endpoints {
+            set cut [string last / $endpoint]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $endpoint 0 [expr {$cut - 1}]]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $endpoint [expr {$cut + 1}] end]]}]
+            if {$iterm eq "NULL"} {
+                flow_error "input hold: no pin $endpoint in the database"
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            set name [free_input_buffer $block ${stage}_in_hold]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name $name -net_name ${name}_net
+            incr input_buffers
+        }
+    }
+    set left [input_hold_paths $input_hold_margin]
+    puts [format "input hold: %d buffers; %d input paths under %.0f ps, worst %s" $input_buffers [llength $left] \
+              $input_hold_margin [expr {[llength $left] ? [format "%.2f ps" [get_property [lindex $left 0] slack]] : "none"}]]
 }
 # Only new and resized cells move. Legalizing the whole routed design
 # shifted thousands of cells by a site or two and sent 4,095 nets back to

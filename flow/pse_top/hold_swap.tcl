@@ -3,15 +3,16 @@ source [file join [file dirname [info script]] session.tcl]
 
 # HOLD AFTER THE LAST ROUTE
 # The last route from the guides moves every wire, and nothing after it
-# repairs hold: in the ECO revision with the slice pins limited, sign-off
-# read -0.3 ps at FF in the shift mode from axi_wdata[28] to
-# u_axi_slave/host_wdata[28]. Such a path's combinational cells take the
-# next slower threshold of the same layout (SLVT to LVT, LVT to RVT), one
-# at a time from the endpoint back, until it holds with a margin, so that
-# no wire changes. FLOW_HOLD_STEP=hold runs at FF in FLOW_MODE and notes
-# the swapped cells in STAGE.hold_swaps; FLOW_HOLD_STEP=setup then times
-# the functional mode at SS and takes back every swap on a path that it
-# leaves short of setup. FLOW_HOLD_FRESH=1 starts a new list.
+# repairs hold. A path under hold_margin at FF has its combinational cells
+# take the next slower threshold of the same layout (SLVT to LVT, LVT to
+# RVT), one at a time from the endpoint back, until it holds with the
+# margin, so that no wire changes. A path with no cell left to swap is
+# passed over for the next; any path still short of hold at the end is
+# printed as HOLD SHORT, and sign-off judges it. FLOW_HOLD_STEP=hold runs
+# at FF in FLOW_MODE and notes the swapped cells in STAGE.hold_swaps;
+# FLOW_HOLD_STEP=setup then times the functional mode at SS and takes back
+# every swap on a path that it leaves short of setup. FLOW_HOLD_FRESH=1
+# starts a new list.
 set stage $::env(FLOW_SWAP_DB)
 set step $::env(FLOW_HOLD_STEP)
 set hold_margin 3.0
@@ -40,10 +41,18 @@ if {$step eq "hold"} {
     report_worst_slack -min
     set stuck {}
     while 1 {
-        set path [lindex [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1] 0]
+        # The worst path under the margin whose endpoint still has a cell
+        # to swap
+        set path ""
+        foreach candidate [find_timing_paths -path_delay min -slack_max $hold_margin \
+                               -group_path_count [expr {[llength $stuck] + 1}] -endpoint_path_count 1] {
+            if {[get_full_name [get_property $candidate endpoint]] ni $stuck} {
+                set path $candidate
+                break
+            }
+        }
         if {$path eq ""} break
         set endpoint [get_full_name [get_property $path endpoint]]
-        if {$endpoint in $stuck} break
         set swapped_here 0
         foreach inst [lreverse [path_cells $path $block]] {
             set master [[$inst getMaster] getName]
@@ -56,11 +65,17 @@ if {$step eq "hold"} {
             break
         }
         if {!$swapped_here} {
-            puts "hold $mode: no cell left to swap on the path to $endpoint"
+            puts [format "hold %s: no cell left to swap on the path to %s (%.2f ps)" $mode $endpoint \
+                      [get_property $path slack]]
             lappend stuck $endpoint
         }
     }
     report_worst_slack -min
+    set short [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+    foreach path $short {
+        puts [format "HOLD SHORT %s at FF: %.2f ps, %s to %s" $mode [get_property $path slack] \
+                  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 } elseif {$step eq "setup"} {
     read_timing SS
     set_parasitics

@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from slice pins 1 (build/pse_top/final.odb, flow of commit fa656ba). Made by `flow/picture.py`. The slice is in runs/pse_slice.png, and the ECO revision, with the egress bus on the south edge, in runs/pse_top_eco.png.*
 
-**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers.
+**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers. **A clean `make signoff` of 858adfd does not pass: it fails hold at pse_top by 2.4 ps (func) and 2.0 ps (shift) at FF on fab_in3_flit[8] into u_ingress_port3 (runs/input_hold_1.rst). The flow now holds every path from an input port to 20 ps in its post-route rounds at FF; a clean build with that change had not reached sign-off at this commit.**
 
 Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits, credit grants and the eight statements of runs/interface_1.rst, among them 13 cycles from fab_in to fab_out), the review table, the protocol models, the reference model and the RTL of both levels;
@@ -18,13 +18,14 @@ Closed:
 - the hand-off views of both revisions (`make handoff` on the final layouts of slice pins 1), with a 300-ps limit on every input of every Liberty view, and the integration note's tables, printed again from them.
 
 Open:
+- hold at the fabric input registers in a clean build: `make signoff` of 858adfd fails pse_top's hold items at FF, -0.002355 ns (func) and -0.002009 ns (shift), fab_in3_flit[8] to u_ingress_port3/pin_flit[8]; those paths are buffers in RVT that the hold swap after the last route cannot slow, and the swap stopped at the first such path. flow/pse_top/eco_round.tcl now gives paths from input ports a 20-ps hold margin at FF with buffers ahead of their endpoints, and flow/pse_top/hold_swap.tcl passes over paths it cannot swap and prints what stays short. Clean build 5 with this flow ran its rounds (925 such buffers) but had not routed, finished or signed off either top at this commit (runs/input_hold_1.rst);
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,490 placed cells (base) and 186,173 (ECO revision) in slice pins 1 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
 - the margins are the thinnest of the project: setup +0.3 ps at SS in the base, hold +0.18 ps at FF in the ECO revision (shift mode, from axi_wdata[3] into the AXI slave); the base's flat clock skew at SS is 95.8 ps against 100 ps and its port skew 51.9 ps against 58.8 ps;
 - neither top was laid out again from its placement with the new views: their placement, tree and global route never saw the slice pins' limit, and the repair came only at the last slew step; the ECO revision's slew fix ran with the flow of 9fd4e7e, which repairs only the nets over the limit, where the flow now also repairs those within 20% of it;
 - every route from the guides moves every wire: the route after the first trial's repair took seven slice pins of other nets over the limit (up to 347.2 ps), which is why nets near the limit are now repaired too; a route of only the changed nets, which would keep the other wires, stopped on DRT-1231 at pins that nothing had changed;
-- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps;
+- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps; the 20-ps margin for input paths in the rounds is meant to leave the last route room, and has not yet been seen through a route;
 - a full `make signoff` of this commit was not run, and it would lay both tops out again from the start, since the views are inputs of every top stage; a fresh run of the slice's stages gave the same final database byte for byte (its GDS differs only in time stamps); that the top's stages repeat is argued from the fixed thread count, not shown;
 - the reset registers are single flops behind the reset synchronizers, like the design's other reset fan-out registers, so a reset asserted within a flop's setup window can leave that flop metastable for part of a cycle;
 - the AXI-reset half of the fix is shown by the structural check alone: in zero-delay RTL simulation the register unit's state bits always change together, so no run shows that hang, and gate-level and timed simulation of the new registers was not run beyond sign-off's own gatesim;
@@ -66,7 +67,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 ## Building each revision
 
-- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's post-route ECO (flow/pse_top/eco.tcl) runs the timing rounds on extracted parasitics, takes every wire off and routes the top from the guides, swaps slew drivers to LVT, and, when setup or a slew still misses, runs the rounds again on the routed database and routes once more; a last swap takes slew drivers and the cells of failing setup paths to their next faster threshold of the same layout, and a pin still over the slew limit gets a buffer and one more route (flow/pse_top/slew_buffer.tcl). At a slice pin over the slice views' 300-ps input limit, or within 20% of it, the resizer repairs the whole net instead, since these nets feed all four slices. After the last route, the cells of a path under 3 ps of hold at FF take a slower threshold of the same layout, unless that leaves the path short of setup at SS (flow/pse_top/hold_swap.tcl). The ECO revision's flow (eco/eco.tcl) has the same steps, with its slew buffers for every pin over 300 ps, and then a last slew fix: a pin that the last route took over Liberty's limit gets a buffer (or its net repaired, at a slice pin) and the top is routed from the guides once more, followed by the hold swap. `FLOW_ECO_RESUME` (`swap`, `buffer` or `hold`) and `ECO_RESUME` (`swap`, `buffer`, `fix` or `hold`) restart either at those steps from the saved eco.odb. In clean build 3 (the flow of deb309d) the whole make took six hours at 6 threads a stage.
+- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's post-route ECO (flow/pse_top/eco.tcl) runs the timing rounds on extracted parasitics, takes every wire off and routes the top from the guides, swaps slew drivers to LVT, and, when setup or a slew still misses, runs the rounds again on the routed database and routes once more; a last swap takes slew drivers and the cells of failing setup paths to their next faster threshold of the same layout, and a pin still over the slew limit gets a buffer and one more route (flow/pse_top/slew_buffer.tcl). At a slice pin over the slice views' 300-ps input limit, or within 20% of it, the resizer repairs the whole net instead, since these nets feed all four slices. In the rounds at FF, a path from an input port under 20 ps of hold gets a buffer ahead of its endpoint (flow/pse_top/eco_round.tcl). After the last route, the cells of a path under 3 ps of hold at FF take a slower threshold of the same layout, unless that leaves the path short of setup at SS; a path with no cell left to swap is passed over and, if still short, printed as HOLD SHORT (flow/pse_top/hold_swap.tcl). The ECO revision's flow (eco/eco.tcl) has the same steps, with its slew buffers for every pin over 300 ps, and then a last slew fix: a pin that the last route took over Liberty's limit gets a buffer (or its net repaired, at a slice pin) and the top is routed from the guides once more, followed by the hold swap. `FLOW_ECO_RESUME` (`swap`, `buffer` or `hold`) and `ECO_RESUME` (`swap`, `buffer`, `fix` or `hold`) restart either at those steps from the saved eco.odb. In clean build 3 (the flow of deb309d) the whole make took six hours at 6 threads a stage.
 - eco/retired/retry.tcl retried an incremental route that stopped on DRT-1231 and ran in the flow up to commit deb309d (clean build 3); the flow now routes from the guides at once and no longer calls it.
 - `make top-eco-rev` builds only the ECO revision into build/pse_top_eco from build/pse_top/route.odb; `signoff run signoff/pse_top_eco.toml` signs it off; `make check-eco` runs our scripts on it, and `make check-eco-changes` counts the instances that it added or moved against the base.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF (every input limited to 300 ps of slew, flow/input_slew.tcl), the final netlist, SPEF for each corner and SDC by mode of the slice and the base top into build/handoff/base/, and of the ECO revision's top into build/handoff/eco/ once it is built. doc/integration.rst says what chip integration needs from each revision.
