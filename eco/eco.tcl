@@ -15,7 +15,7 @@ proc route_changed {from to} {
 }
 
 set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
-if {$resume ni {swap buffer fix hold}} {
+if {$resume ni {route swap buffer fix hold}} {
     # EGRESS BUS
     # Pins, port buffers and repeaters on the base's routed top, then a detailed
     # route, so that the rounds time the new wires as extracted.
@@ -27,10 +27,13 @@ if {$resume ni {swap buffer fix hold}} {
     # folder that holds the revision's SDC, because read_constraints reads the
     # folder next to the scripts.
     run_rounds egress_routed eco [file join $flow_copy pse_top eco_round.tcl]
+}
 
+if {$resume ni {swap buffer fix hold}} {
     # ROUTING AND TIMING AFTER
     # The rounds' nets are routed as the egress move was. The flow's ECO route
     # then finds every net wired, writes the stage and times it at SS.
+    # ECO_RESUME=route starts here from the saved eco_ss_func.odb.
     route_changed eco_ss_func eco_routed
     run_session [file join $flow_copy pse_top eco_route.tcl] eco_route [dict create FLOW_REPAIR_FROM eco_routed]
 }

@@ -67,7 +67,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 
 ## Building each revision
 
-- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's post-route ECO (flow/pse_top/eco.tcl) runs the timing rounds on extracted parasitics, takes every wire off and routes the top from the guides, swaps slew drivers to LVT, and, when setup or a slew still misses, runs the rounds again on the routed database and routes once more; a last swap takes slew drivers and the cells of failing setup paths to their next faster threshold of the same layout, and a pin still over the slew limit gets a buffer and one more route (flow/pse_top/slew_buffer.tcl). At a slice pin over the slice views' 300-ps input limit, or within 20% of it, the resizer repairs the whole net instead, since these nets feed all four slices. In the rounds at FF, a path from an input port under 20 ps of hold gets a buffer ahead of its endpoint (flow/pse_top/eco_round.tcl). After the last route, the cells of a path under 3 ps of hold at FF take a slower threshold of the same layout, unless that leaves the path short of setup at SS; a path with no cell left to swap is passed over and, if still short, printed as HOLD SHORT (flow/pse_top/hold_swap.tcl). The ECO revision's flow (eco/eco.tcl) has the same steps, with its slew buffers for every pin over 300 ps, and then a last slew fix: a pin that the last route took over Liberty's limit gets a buffer (or its net repaired, at a slice pin) and the top is routed from the guides once more, followed by the hold swap. `FLOW_ECO_RESUME` (`swap`, `buffer` or `hold`) and `ECO_RESUME` (`swap`, `buffer`, `fix` or `hold`) restart either at those steps from the saved eco.odb. In clean build 3 (the flow of deb309d) the whole make took six hours at 6 threads a stage.
+- `make signoff` builds everything from a checkout: the slice to GDS and its views, the base top to GDS (post-route ECO included), the ECO revision from the base's routed top (`make top-eco-rev`), the sign-off command on pse_slice, pse_top and pse_top_eco, and our own scripts on both revisions (`check-targets check-scan check-flat`, then `check-eco`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's post-route ECO (flow/pse_top/eco.tcl) runs the timing rounds on extracted parasitics, takes every wire off and routes the top from the guides, swaps slew drivers to LVT, and, when setup or a slew still misses, runs the rounds again on the routed database and routes once more; a last swap takes slew drivers and the cells of failing setup paths to their next faster threshold of the same layout, and a pin still over the slew limit gets a buffer and one more route (flow/pse_top/slew_buffer.tcl). At a slice pin over the slice views' 300-ps input limit, or within 20% of it, the resizer repairs the whole net instead, since these nets feed all four slices. In the rounds at FF, a path from an input port under 20 ps of hold gets a buffer ahead of its endpoint (flow/pse_top/eco_round.tcl). After the last route, the cells of a path under 3 ps of hold at FF take a slower threshold of the same layout, unless that leaves the path short of setup at SS; a path with no cell left to swap is passed over and, if still short, printed as HOLD SHORT (flow/pse_top/hold_swap.tcl). The ECO revision's flow (eco/eco.tcl) has the same steps, with its slew buffers for every pin over 300 ps, and then a last slew fix: a pin that the last route took over Liberty's limit gets a buffer (or its net repaired, at a slice pin) and the top is routed from the guides once more, followed by the hold swap. `FLOW_ECO_RESUME` (`swap`, `buffer` or `hold`) and `ECO_RESUME` (`swap`, `buffer`, `fix` or `hold`) restart either at those steps from the saved eco.odb, and `ECO_RESUME=route` restarts the ECO revision at its route after the rounds, from the saved eco_ss_func.odb. In clean build 3 (the flow of deb309d) the whole make took six hours at 6 threads a stage.
 - eco/retired/retry.tcl retried an incremental route that stopped on DRT-1231 and ran in the flow up to commit deb309d (clean build 3); the flow now routes from the guides at once and no longer calls it.
 - `make top-eco-rev` builds only the ECO revision into build/pse_top_eco from build/pse_top/route.odb; `signoff run signoff/pse_top_eco.toml` signs it off; `make check-eco` runs our scripts on it, and `make check-eco-changes` counts the instances that it added or moved against the base.
 - `make handoff` writes GDS, LEF, Liberty at SS, TT and FF (every input limited to 300 ps of slew, flow/input_slew.tcl), the final netlist, SPEF for each corner and SDC by mode of the slice and the base top into build/handoff/base/, and of the ECO revision's top into build/handoff/eco/ once it is built. doc/integration.rst says what chip integration needs from each revision.
