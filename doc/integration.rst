@@ -773,5 +773,5 @@ What rests on estimates
 Known misses
 ------------
 
-- A clean ``make signoff`` of 858adfd fails hold at FF in the base top by 2.4 ps (functional mode) and 2.0 ps (shift mode), on the one path from fab_in3_flit[8] to u_ingress_port3/pin_flit[8]. The hand-off views of this note are those of the signed-off slice pins 1 layouts, which pass; a fresh build from the repository does not yet reproduce them. The flow's rounds now hold paths from input ports to 20 ps at FF; no clean build with that change has been signed off yet.
+- A clean ``make signoff`` of 858adfd fails hold at FF in the base top by 2.4 ps (functional mode) and 2.0 ps (shift mode), on the one path from fab_in3_flit[8] to u_ingress_port3/pin_flit[8]. The hand-off views of this note are those of the signed-off slice pins 1 layouts, which pass; a fresh build from the repository does not yet reproduce them. Clean build 5, with the rounds' 20-ps hold margin for input paths, meets hold at the top's sign-off (+6.0 ps at FF), but its base misses the flat clock targets at SS (insertion 606.2 ps, skew 115.6 ps) and flat setup at SS by 1.0 ps across the boundary of u_slice0, whose clock branch the top's route made about 31 ps late; its ECO revision was not finished. Views from clean build 5 were not written.
 - The thinnest margins of the signed-off layouts are setup +0.3 ps at SS in the base and hold +0.18 ps at FF (shift mode) in the ECO revision.

@@ -348,11 +348,11 @@ Each row is one run that decided something. Setup WNS is at SS, hold at FF. Figu
      - slice_pins_1.rst
    * - input hold 1
      - pse_top
-     - clean build 5 (empty build folder, make signoff) with a 20-ps hold margin for input paths in the rounds at FF: SIGNOFF PASS pse_slice; the top's rounds added 925 input-path buffers; not routed after the rounds at this commit. On the routed top before the ECO, 36 of 37 hold misses at FF were input paths of RVT buffers only (u_ingress_port3/pin_flit[8] at -3.11 ps)
-     - +8.7 (round)
+     - clean build 5 (empty build folder, make signoff, resumed once at the slew-buffer step) with a 20-ps hold margin for input paths in the rounds at FF (925 buffers): sign-off passes every timing item, SIGNOFF PASS with --record (29 checks); our scripts fail the flat clock tree at SS (insertion 606.2 ps, skew 115.6 ps) and flat setup at SS (-1.0 ps at the boundary of u_slice0), from the top's clock branch to u_slice0 as routed before the ECO
+     - +5.5
+     - 0
+     - +6.0
      -
-     - -23.7 (before the rounds)
-     -
-     - 0 (route)
-     -
+     - 0
+     - 5,528.8 (cells)
      - input_hold_1.rst

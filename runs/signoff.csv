@@ -27,19 +27,19 @@ pse_top,bench_unsteered_combine_gbps,321.99
 pse_top,bench_workload_end_ns,8839.99
 pse_top,bench_workload_start_ns,8540.11
 pse_top,bench_workload_window_cycles,256
-pse_top,cell_area_um2,5412.01
+pse_top,cell_area_um2,5528.84
 pse_top,core_area_um2,82122
 pse_top,die_area_um2,83233.4
 pse_top,excepted_endpoints,32
 pse_top,exceptions,7
-pse_top,hold_slack_ns,0.005096
+pse_top,hold_slack_ns,0.006009
 pse_top,max_delays_ns,1
 pse_top,period_ns,1.1765
-pse_top,power_mw,182.939
-pse_top,setup_slack_ns,0.000334
+pse_top,power_mw,183.511
+pse_top,setup_slack_ns,0.005451
 pse_top,synth_cells,27109
 pse_top,timed_endpoints,31489
-pse_top,wire_length_um,467494
+pse_top,wire_length_um,475896
 pse_top_eco,bench_combine_gbps,435.19
 pse_top_eco,bench_cycles,7878
 pse_top_eco,bench_idle_end_ns,10783.9

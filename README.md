@@ -6,7 +6,7 @@ Actinolite-PSE is the prefix-scan engine of a 64-port scale-up switch. It comput
 
 *The routed base top (251.9 x 330.5 um) with its four slices, SRAM tables, root clock gates, pin groups and cells by unit, from slice pins 1 (build/pse_top/final.odb, flow of commit fa656ba). Made by `flow/picture.py`. The slice is in runs/pse_slice.png, and the ECO revision, with the egress bus on the south edge, in runs/pse_top_eco.png.*
 
-**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers. **A clean `make signoff` of 858adfd does not pass: it fails hold at pse_top by 2.4 ps (func) and 2.0 ps (shift) at FF on fab_in3_flit[8] into u_ingress_port3 (runs/input_hold_1.rst). The flow now holds every path from an input port to 20 ps in its post-route rounds at FF; a clean build with that change had not reached sign-off at this commit.**
+**Status: revision 1.2. Both revisions are signed off on the RTL with the reset registers, and our own scripts pass on both, flat slew included: SIGNOFF PASS at pse_slice (clean build 4), pse_top and pse_top_eco (slice pins 1), and with `--release` at each (runs/slice_pins_1.rst).** Every input of the slice's timing views now states a 300-ps slew limit, which the views lacked, so the top's flow repairs its nets into the slices and sign-off judges them (runs/slice_pins_1.rst). Clean build 4 laid both revisions out from the RTL of d8345a9, which registers every use of a reset synchronizer's output outside the flops that the reset clears (runs/reset_domains_1.rst, runs/clean_build_4.rst). Slice pins 1 resumed both tops of clean build 4 at their last slew step with the new views, routed each from the guides once more and added a hold swap after that route. Neither is one untouched `make signoff`. Release 1.0 (clean build 3, commit deb309d, runs/release_1.rst) stands only for the RTL before the reset registers. **A clean `make signoff` of 858adfd does not pass: it fails hold at pse_top by 2.4 ps (func) and 2.0 ps (shift) at FF on fab_in3_flit[8] into u_ingress_port3. The flow now holds every path from an input port to 20 ps in its post-route rounds at FF. Clean build 5, from an empty build folder with that flow (resumed once at its slew-buffer step after a session stop), meets hold at pse_top's sign-off (+6.0 ps at FF in both modes, setup +5.5 ps at SS; SIGNOFF PASS with `--record`, which renewed the base's rows of runs/signoff.csv), but our flat scripts fail on its base: clock insertion 606.2 ps and skew 115.6 ps at SS, and flat setup -1.0 ps at SS across the slice boundary, because the top's routed clock branch to u_slice0 arrives about 31 ps after the tree's estimate; that comes from the top's stages before the post-route ECO. Its ECO revision had not finished at this commit (runs/input_hold_1.rst).**
 
 Closed:
 - the specification and the interface (corrected for the reset timing, egress depth 7, ingress rate, lost flits, credit grants and the eight statements of runs/interface_1.rst, among them 13 cycles from fab_in to fab_out), the review table, the protocol models, the reference model and the RTL of both levels;
@@ -18,15 +18,16 @@ Closed:
 - the hand-off views of both revisions (`make handoff` on the final layouts of slice pins 1), with a 300-ps limit on every input of every Liberty view, and the integration note's tables, printed again from them.
 
 Open:
-- hold at the fabric input registers in a clean build: `make signoff` of 858adfd fails pse_top's hold items at FF, -0.002355 ns (func) and -0.002009 ns (shift), fab_in3_flit[8] to u_ingress_port3/pin_flit[8]; those paths are buffers in RVT that the hold swap after the last route cannot slow, and the swap stopped at the first such path. flow/pse_top/eco_round.tcl now gives paths from input ports a 20-ps hold margin at FF with buffers ahead of their endpoints, and flow/pse_top/hold_swap.tcl passes over paths it cannot swap and prints what stays short. Clean build 5 with this flow ran its rounds (925 such buffers) but had not routed, finished or signed off either top at this commit (runs/input_hold_1.rst);
+- a clean build of the base: `make signoff` of 858adfd failed pse_top's hold items at FF (-0.002355 ns func, -0.002009 ns shift, fab_in3_flit[8] to u_ingress_port3/pin_flit[8]); clean build 5 with the 20-ps input margin passes them, and fails our flat clock tree at SS (insertion 606.2 ps against 600 ps, skew 115.6 ps against 100 ps) and flat setup at SS (-1.0 ps, u_slice0/u_egress.sts_done to u_clock_reset/u_setup_gate/u_icg/ENA); the top's clock branch to u_slice0 reads 391 ps with a 114-ps slew at SS, 31 ps after the tree's estimate, already on the routed top before its post-route ECO, and nothing in the flow repairs the tree after its route (runs/input_hold_1.rst);
+- the ECO revision of clean build 5: its first pass ended at -95.5 ps of setup at SS after its route (the egress move's route leaves slews up to 644 ps for the rounds), and its second pass had not finished at this commit;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,490 placed cells (base) and 186,173 (ECO revision) in slice pins 1 against the statement's "about 114,000".
 
 Weaknesses that pass but are listed:
 - the margins are the thinnest of the project: setup +0.3 ps at SS in the base, hold +0.18 ps at FF in the ECO revision (shift mode, from axi_wdata[3] into the AXI slave); the base's flat clock skew at SS is 95.8 ps against 100 ps and its port skew 51.9 ps against 58.8 ps;
 - neither top was laid out again from its placement with the new views: their placement, tree and global route never saw the slice pins' limit, and the repair came only at the last slew step; the ECO revision's slew fix ran with the flow of 9fd4e7e, which repairs only the nets over the limit, where the flow now also repairs those within 20% of it;
 - every route from the guides moves every wire: the route after the first trial's repair took seven slice pins of other nets over the limit (up to 347.2 ps), which is why nets near the limit are now repaired too; a route of only the changed nets, which would keep the other wires, stopped on DRT-1231 at pins that nothing had changed;
-- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps; the 20-ps margin for input paths in the rounds is meant to leave the last route room, and has not yet been seen through a route;
-- a full `make signoff` of this commit was not run, and it would lay both tops out again from the start, since the views are inputs of every top stage; a fresh run of the slice's stages gave the same final database byte for byte (its GDS differs only in time stamps); that the top's stages repeat is argued from the fixed thread count, not shown;
+- nothing after the last route repairs hold but the hold swap, which can only take a cell to a slower threshold: the ECO revision's path to u_axi_slave/host_wdata[3] has no cell left to swap and holds by +0.18 ps; the 20-ps margin for input paths in the rounds is meant to leave the last routes room: in clean build 5 the first route after the rounds left the input paths at +9.6 ps or more at FF, and the base signed off at +6.0 ps of hold; the rounds at FF add their input buffers without timing setup (925 in clean build 5's base, where the round at SS then repaired -29.1 ps), and may add more than the routed top needs;
+- no `make signoff` has run to its end untouched: clean build 5 (the flow of this commit) stopped with a session and resumed at the base's slew-buffer step and the ECO revision's route after its rounds, and its ECO revision had not finished; a fresh run of the slice's stages gave the same final database byte for byte (its GDS differs only in time stamps); that the top's stages repeat is argued from the fixed thread count, not shown;
 - the reset registers are single flops behind the reset synchronizers, like the design's other reset fan-out registers, so a reset asserted within a flop's setup window can leave that flop metastable for part of a cycle;
 - the AXI-reset half of the fix is shown by the structural check alone: in zero-delay RTL simulation the register unit's state bits always change together, so no run shows that hang, and gate-level and timed simulation of the new registers was not run beyond sign-off's own gatesim;
 - in zero-delay RTL simulation axi_clk comes from a flop and lags clk by delta cycles, so at one boundary a route write answered just in time reads SLVERR in simulation where the timed netlist answers OKAY (the write is performed either way);
@@ -43,6 +44,7 @@ Figures name the run that made them (records in `runs/`, table in runs/runs.rst)
 | target | limit | base | ECO revision | run | commit |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS | slice: PASS, and PASS with `--release` (clean build 4); top: PASS (30 checks), and PASS with `--release` (30 checks, record included) | PASS (31 checks, frozen and equivalence included), and PASS with `--release` (31 checks, record included) | clean build 4 (slice); slice pins 1 | 7c2d213 (slice); fa656ba; 9fd4e7e and fa656ba |
+| clean build (`make signoff` from an empty build folder) | SIGNOFF PASS and our scripts pass | base top: SIGNOFF PASS (29 checks, with `--record`; runs/signoff.csv's pse_top rows are these), setup +5.5 ps at SS, hold +6.0 ps at FF; our scripts: 6 of 77 lines fail (flat clock insertion 606.2 ps and skew 115.6 ps at SS in both modes, flat setup -1.0 ps at SS); slice: SIGNOFF PASS (29 checks) | not finished | clean build 5 (input hold 1) | 5f271ee (c3e58d8's flow steps) |
 | core clock | 850 MHz (1.1765 ns) at SS, 5% OCV, 35/8 ps uncertainty | slice: setup +122.3 ps at SS, hold +8.1 ps at FF; top: setup +0.3 ps at SS, hold +5.1 ps at FF (func), +5.8 ps (shift) | setup +7.8 ps at SS, hold +6.0 ps at FF (func), +0.18 ps (shift) | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
 | fabric budgets | 530 ps (base), 645 ps (ECO) in the functional mode | met (sign-off's slack and sdc checks) | met | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
 | throughput | 435 Gb/s per engine | 435.19 Gb/s on the sustained workload | 435.19 Gb/s | slice pins 1 | fa656ba; 9fd4e7e and fa656ba |
