@@ -146,7 +146,18 @@ Flat timing at SS (checks/flat_design.tcl, the same netlists and parasitics) put
    u_slice3/clk        376.6 ps, slew 54.1 ps         376.9 ps, slew 54.1 ps
    top registers       491.2 to 598.4 ps              490.6 to 596.6 ps
 
-So the miss comes from the top's stages up to its detailed route, which are those of 858adfd, not from the change above: the tree's estimate at global route put the slice clock pins at 352.9 to 362.8 ps at SS (u_slice0 360.3 ps), and the routed branch to u_slice0 arrives about 31 ps later with twice the other branches' slew. Clean build 4's base read 586.7 ps and 83.1 ps (runs/clean_build_4.rst). Not run: a repair of the tree on this layout.
+So the miss comes from the top's stages up to its detailed route, which are those of 858adfd, not from the change above: the tree's estimate at global route put the slice clock pins at 352.9 to 362.8 ps at SS (u_slice0 360.3 ps), and the routed branch to u_slice0 arrives about 31 ps later with twice the other branches' slew. Clean build 4's base read 586.7 ps and 83.1 ps (runs/clean_build_4.rst).
+
+The routed wire of each branch net, summed by layer from the database (a scratch OpenROAD Python script, route.odb; final.odb differs by under 2 um a layer):
+
+.. code-block:: text
+
+   clkbuf_branch_slice0_net -> u_slice0/clk   M2 49.8 um, M3 16.4, M4 6.8, M5 0.4; 46 vias
+   clkbuf_branch_slice1_net -> u_slice1/clk   M4 27.0 um, M6 25.2, M2 to M5 1.0; 16 vias
+   clkbuf_branch_slice2_net -> u_slice2/clk   M4 54.3 um, M2 2.5, M3 4.2; 10 vias
+   clkbuf_branch_slice3_net -> u_slice3/clk   M4 50.5 um, M2 1.8, M3 0.1; 6 vias
+
+The flow's global route takes clock nets on M4 and above (set_routing_layers -clock M4-M7), yet the branch to u_slice0 runs two thirds of its length on M2, and none of the four nets has a non-default rule. Why the detailed route left M4 for this net was not found here. Not run: a repair of the tree or of this wire on this layout.
 
 ECO revision
 ------------
@@ -170,6 +181,6 @@ Clean build 4's revision read -53.50 ps after its first route (runs/clean_build_
 What stays open
 ---------------
 
-- The flat clock tree of the base at SS: insertion 606.2 ps against 600 ps and skew 115.6 ps against 100 ps, from the top's stages before the post-route ECO, and with it flat setup at SS, -1.0 ps from u_slice0/u_egress.sts_done to u_clock_reset/u_setup_gate/u_icg/ENA. Sign-off's own clocks and slack checks pass; these are our flat scripts' targets.
+- The flat clock tree of the base at SS: insertion 606.2 ps against 600 ps and skew 115.6 ps against 100 ps, from the top's stages before the post-route ECO (the clock branch to u_slice0 routed mostly on M2), and with it flat setup at SS, -1.0 ps from u_slice0/u_egress.sts_done to u_clock_reset/u_setup_gate/u_icg/ENA. Sign-off's own clocks and slack checks pass; these are our flat scripts' targets.
 - The ECO revision of this build: not finished, not signed off.
 - The base of this build was not written as hand-off views; the views and tables of doc/integration.rst stay those of slice pins 1.

@@ -18,7 +18,7 @@ Closed:
 - the hand-off views of both revisions (`make handoff` on the final layouts of slice pins 1), with a 300-ps limit on every input of every Liberty view, and the integration note's tables, printed again from them.
 
 Open:
-- a clean build of the base: `make signoff` of 858adfd failed pse_top's hold items at FF (-0.002355 ns func, -0.002009 ns shift, fab_in3_flit[8] to u_ingress_port3/pin_flit[8]); clean build 5 with the 20-ps input margin passes them, and fails our flat clock tree at SS (insertion 606.2 ps against 600 ps, skew 115.6 ps against 100 ps) and flat setup at SS (-1.0 ps, u_slice0/u_egress.sts_done to u_clock_reset/u_setup_gate/u_icg/ENA); the top's clock branch to u_slice0 reads 391 ps with a 114-ps slew at SS, 31 ps after the tree's estimate, already on the routed top before its post-route ECO, and nothing in the flow repairs the tree after its route (runs/input_hold_1.rst);
+- a clean build of the base: `make signoff` of 858adfd failed pse_top's hold items at FF (-0.002355 ns func, -0.002009 ns shift, fab_in3_flit[8] to u_ingress_port3/pin_flit[8]); clean build 5 with the 20-ps input margin passes them, and fails our flat clock tree at SS (insertion 606.2 ps against 600 ps, skew 115.6 ps against 100 ps) and flat setup at SS (-1.0 ps, u_slice0/u_egress.sts_done to u_clock_reset/u_setup_gate/u_icg/ENA); the top's clock branch to u_slice0 reads 391 ps with a 114-ps slew at SS, 31 ps after the tree's estimate, already on the routed top before its post-route ECO: its wire runs 49.8 of its 73 um on M2 where the other branches run on M4 and M6, and nothing in the flow repairs the tree after its route (runs/input_hold_1.rst);
 - the ECO revision of clean build 5: its first pass ended at -95.5 ps of setup at SS after its route (the egress move's route leaves slews up to 644 ps for the rounds), and its second pass had not finished at this commit;
 - the locked planned sizes, which are twice the statement of work's cell estimates (pending row lock-planned-cells); the engine has 184,490 placed cells (base) and 186,173 (ECO revision) in slice pins 1 against the statement's "about 114,000".
 
